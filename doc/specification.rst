@@ -1,0 +1,430 @@
+Market-PAG specification
+========================
+
+Market-PAG turns a stream of lidar firing columns into voxel records. Each
+point is moved into the current frame by a pose interpolated for its column,
+keyed by the voxel that it falls in, and collected into a tile of 256
+records. Each tile is sorted by key, and equal keys are collapsed into one
+voxel record. The block is one flat hard macro, ``market_pag``, in ASAP7 at
+1.0 GHz, with nine SRAM macros. What is seen at the ports and registers is
+given in the Market-PAG interface specification; this document gives the
+function to the bit, the units and their schedule, the reset, and the
+floorplan and clocking.
+
+A bit-exact reference model of the whole block is in ``model/``. Where this
+document and the model disagree, the document holds and the model is a fault.
+
+Normal operation
+----------------
+
+You first write the pose table, the voxel edge and the origin with
+configuration beats. Each firing column then arrives as a header beat
+followed by point beats of two records each. The header names the sweep age
+of the column (its time channel, 0 for the newest sweep) and its offset from
+the start of that sweep. The block interpolates one pose per header, moves
+every point of the column by it, and appends the point to the open tile.
+When the tile holds 256 records, or when it is closed earlier, it is sorted
+and reduced, and its voxels leave on the voxel stream as one packet.
+
+Points are taken in stream order, and record ``j`` of a tile is the ``j``-th
+point appended since the tile opened. Tiles leave in the order in which they
+were closed.
+
+Arithmetic
+----------
+
+All values are two's complement integers unless named unsigned. Two helper
+functions fix every rounding and every limit.
+
+``rnd(v, n)`` divides the integer ``v`` by ``2^n`` and rounds to nearest,
+ties away from zero::
+
+   rnd(v, n) = (v + 2^(n-1)) >> n          for v >= 0
+   rnd(v, n) = -((-v + 2^(n-1)) >> n)      for v < 0
+
+``sat16(v)`` clamps ``v`` to the range -32768 to 32767.
+
+Every product is rounded on its own with ``rnd`` before it is added. Sums of
+rounded products are then exact, in as many bits as they need, and a result
+is saturated only where a rule below says so.
+
+Pose table words
+~~~~~~~~~~~~~~~~
+
+Channel ``c`` (0 to 15) owns pose-table words ``4c`` to ``4c+3``.
+
+======  ============================================================
+word    contents (bit fields)
+======  ============================================================
+4c+0    start quaternion: w [15:0], x [31:16], y [47:32], z [63:48], each Q1.14
+4c+1    start translation: x [15:0], y [31:16], z [47:32] in cm; reciprocal sweep duration [63:48], unsigned
+4c+2    end quaternion, laid out as word 4c+0
+4c+3    end translation, laid out as word 4c+1; bits [63:48] are stored and not used
+======  ============================================================
+
+The reciprocal sweep duration is ``round(2^30 / D)``, where ``D`` is the
+sweep duration in 2-microsecond units. It fits 16 bits for sweeps of
+32.8 ms and longer.
+
+Pose interpolation
+~~~~~~~~~~~~~~~~~~
+
+For a header with offset ``o`` (unsigned, 2-microsecond units) on channel
+``c``, with start pose ``q0, t0``, end pose ``q1, t1`` and reciprocal
+``r``:
+
+1. ``alpha = min(16384, rnd(o * r, 16))``, unsigned Q1.14.
+2. For each quaternion component ``k`` in w, x, y, z:
+   ``qi_k = sat16(q0_k + rnd(alpha * (q1_k - q0_k), 14))``.
+3. For each axis ``a`` in x, y, z:
+   ``ti_a = sat16(t0_a + rnd(alpha * (t1_a - t0_a), 14))``.
+4. ``n = rnd(qi_w^2, 14) + rnd(qi_x^2, 14) + rnd(qi_y^2, 14) + rnd(qi_z^2, 14)``.
+5. ``f = 49152 - n``, the factor (3 - \|q\|^2)/2 in units of 2^-15.
+6. For each component: ``qn_k = sat16(rnd(qi_k * f, 15))``.
+
+With ``(w, x, y, z) = qn`` and ``P(a, b) = rnd(a * b, 14)``, the rotation
+matrix entries, each Q1.14, are::
+
+   R00 = sat16(16384 - 2*(P(y,y) + P(z,z)))
+   R01 = sat16(2*(P(x,y) - P(w,z)))
+   R02 = sat16(2*(P(x,z) + P(w,y)))
+   R10 = sat16(2*(P(x,y) + P(w,z)))
+   R11 = sat16(16384 - 2*(P(x,x) + P(z,z)))
+   R12 = sat16(2*(P(y,z) - P(w,x)))
+   R20 = sat16(2*(P(x,z) - P(w,y)))
+   R21 = sat16(2*(P(y,z) + P(w,x)))
+   R22 = sat16(16384 - 2*(P(x,x) + P(y,y)))
+
+The pose of a header is ``R``, ``ti`` and the header's sweep age.
+
+Point transform and key
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A point ``p = (x, y, z)`` in signed 16-bit cm, with intensity ``i``, is moved
+by the pose of its column and keyed with the voxel shift ``s`` (2 to 6, the
+voxel edge is ``2^s`` cm) and the origin ``g``, both as configured when the
+point entered the tile. For each axis ``a``::
+
+   q_a = sat16(rnd(Ra0 * x, 14) + rnd(Ra1 * y, 14) + rnd(Ra2 * z, 14) + ti_a - g_a)
+   k_a = q_a >>> s
+
+``k_a`` is the arithmetic shift, so it lies in a signed field of ``m = 16 - s``
+bits. The low ``s`` bits of ``q_a`` are ``l_a``.
+
+Sort word
+~~~~~~~~~
+
+Each record is stored as a 64-bit sort word whose unsigned value orders the
+tile. From bit 63 down:
+
+=========  =====================  ===========================================
+width      field                  value
+=========  =====================  ===========================================
+1          pad                    0 for a point, 1 for a pad word
+m          key z                  ``k_z`` in offset binary (sign bit inverted)
+m          key y                  ``k_y`` in offset binary
+m          key x                  ``k_x`` in offset binary
+4          sweep age              the column's sweep age
+8          inverted intensity     ``255 - i``
+s          low z                  ``l_z``
+s          low y                  ``l_y``
+s          low x                  ``l_x``
+3          zero                   0
+=========  =====================  ===========================================
+
+The fields fill 61 bits whatever ``s`` is. A pad word is
+``64'h8000_0000_0000_0000``. The order is total, so a voxel's first word is
+its newest point and, among those, its brightest; the result never depends
+on how equal words are ordered.
+
+Voxel record
+~~~~~~~~~~~~
+
+A run of equal keys (equal top ``1 + 3m`` bits) in the sorted tile becomes
+one voxel record. Pad words make no record. From the run's first word, the
+record takes the key, the representative point ``q_a = (k_a << s) | l_a``,
+its intensity and its sweep age. The channel mask is the OR of
+``1 << age`` over the run, and the count is the run's length, saturating at
+255. The key fields are sign-extended to 14 bits. The bit layout of the
+voxel beat is given in the interface specification.
+
+Tiles
+-----
+
+A tile opens with its first record and records the voxel shift in force at
+that moment. It closes:
+
+* after its 256th record;
+* before the points of a header whose close flag is set;
+* at a legal write of the voxel edge or of the origin.
+
+Closing an empty tile does nothing. A header with the close flag and no
+points is the end-of-frame flush: the open tile closes and leaves without
+more input, and the header's pose is computed and discarded. A partial tile
+is padded with pad words to a whole number of bank rows; pad words sort
+last.
+
+Units and pipeline
+------------------
+
+==================  ===============  ==========================================================
+unit                instance         function
+==================  ===============  ==========================================================
+stream in           ``u_stream_in``  skid buffer, beat decode, configuration, read requests, 32-record point queue
+pose table          ``u_pose_table`` ``fakeregfile_64x64``, 16 channels of 4 words
+pose interpolator   ``u_interp``     one pose per 16 cycles from two shared multipliers, two poses in flight
+transform lane      ``u_lane``       nine multipliers, rounding, saturation, key and sort word, one point per cycle
+network             ``u_network``    row sorter ``u_sorter``, merger ``u_merger``, scheduler ``u_sched``, bank ports
+tile banks          ``u_bank[0..7]`` ``fakeregfile_128x64`` each
+reducer             ``u_reducer``    one row in per 8 cycles, one voxel out per cycle
+stream out          ``u_stream_out`` voxel and readback arbitration, two-entry register slice
+pass-through        ``u_passthru``   two flip-flop stages, no reset, no clock gate
+reset               ``u_reset``      reset register and two-stage tree
+==================  ===============  ==========================================================
+
+Headers leave the stream-in for the interpolator as they arrive, while the
+points of earlier columns wait in the point queue. The interpolator holds
+two poses, so it can compute the pose of the next column while the lane uses
+the current one. A column of 16 or more points therefore never waits for its
+pose, and shorter columns are paced by the interpolator at 16 cycles a pose.
+
+The point queue carries each point with two flags: ``new column`` (take the
+next pose first) and ``close`` (close the open tile first). A header that is
+followed by another header, by a configuration write to the edge or origin,
+or by reset, before any of its points, is queued as a marker without a
+point, so that its pose is consumed and its close flag acts in stream order.
+
+A write to the voxel edge or the origin waits until every earlier point has
+left the lane, then closes the open tile and takes effect. A pose-table write
+waits until every earlier header has read its four words. A read request
+waits until its data has been taken in stream order and until the previous
+response has left.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The unit ports are fixed in the top level. All channels are valid-ready
+handshakes that transfer when both are high at a rising edge, except the
+row channel from network to reducer.
+
+* Point queue to lane (``pq_*``): ``pq_point`` marks a record in
+  ``pq_record`` (x [15:0], y [31:16], z [47:32], intensity [55:48]);
+  ``pq_new_column`` takes the next pose before this entry; ``pq_close``
+  closes the open tile before this entry's record. An entry with
+  ``pq_point`` low is a marker. ``lane_idle`` is high when the lane holds
+  nothing in flight.
+* Interpolator to lane (``pose_*``): ``pose_rot`` holds ``R00, R01, R02,
+  R10, ... R22`` from bit 0 in 16-bit fields, ``pose_trans`` holds
+  ``ti_x, ti_y, ti_z``, and ``pose_age`` the sweep age.
+* Lane to network (``lw_*``): a beat with ``lw_close`` closes the open tile
+  before anything else it carries; a beat with ``lw_word_valid`` appends
+  ``lw_word``. ``lw_shift`` is the shift in force for the word.
+* Network to reducer (``rr_*``): the network reads one row of eight sort
+  words in a reserved cycle only when ``rr_space`` is high in that cycle,
+  and the row arrives with ``rr_valid`` within four cycles, which the
+  reducer must take. ``rr_last`` marks the last row of a tile and
+  ``rr_shift`` gives the tile's shift. Reserved cycles are eight apart, so
+  at most one row is in flight.
+* Reducer to stream out (``vb_*``): one voxel record (126 bits) per beat,
+  ``vb_last`` on the last voxel of a tile.
+* Stream in to stream out (``rb_*``): one readback beat with its address.
+
+Tiles and the bank schedule
+---------------------------
+
+Record ``j`` of a tile is stored in bank ``j mod 8``, so one row of the eight
+banks holds eight consecutive records. The four regions each take 32 rows
+(region ``r`` is rows ``32r`` to ``32r+31`` of every bank). A region's role
+is kept in the scheduler and never read from the banks.
+
+Sort
+~~~~
+
+The row sorter ``u_sorter`` sorts each row of ``W`` words as the lane fills
+it (a bitonic sorter of ``W`` inputs), so the tile is written as runs of
+``W``. Merge passes then double the run length up to 256: five passes at
+``W = 8``, six at ``W = 4``. A pass merges, for each pair ``p`` of adjacent
+runs ``A_p`` and ``B_p``, the two runs into one, reading one region and
+writing the other region of the tile's pair.
+
+The merger ``u_merger`` treats a whole pass as one merge of two sequences,
+``A = A_0 A_1 ...`` and ``B = B_0 B_1 ...``, ordered by the pair index
+first and the word second. The pair index is carried beside each word, so
+the merge never mixes pairs and needs no run boundaries. Lane ``i`` holds a
+queue of the words of ``A`` and one of the words of ``B`` that lie in bank
+``i`` (at ``W = 4``, in banks ``i`` and ``i + 4``, in order). In each cycle
+lane ``i`` compares the head of ``A`` in lane ``i`` with the head of ``B``
+in lane ``W-1-i`` and advances the smaller, taking ``A`` on a tie. The ``W``
+chosen words are the ``W`` smallest that remain and form a bitonic sequence;
+a bitonic merger of ``log2(W)`` ranks outside the loop sorts them into one
+output row. This choice is the only state in the one-cycle loop.
+
+Each bank's read port refills both of its queues, one word per cycle. The
+pointers of ``A`` and ``B`` advance by ``W`` words together in each cycle,
+so each bank is asked for at most two words in a cycle and for its share
+within two words over any interval; queues of four words with a read
+latency of two cycles never run dry.
+
+Bank ports and reserved cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per tile at ``W = 8``, each bank's write port takes 32 fill rows and 160
+merge rows, and each read port takes 160 merge rows and 32 reducer rows. The
+scheduler ``u_sched`` reserves one cycle in every eight, in which the fill
+writes a row and the reducer reads one, and the merger holds its loop in
+that cycle. The fill and the reducer each buffer two rows. A pass of 32 rows
+then takes 37 cycles, five passes 185, and 71 cycles of the 256 that a tile
+takes to fill remain for the drains between passes.
+
+At ``W = 4`` a row of eight words is written as two halves, and six passes of
+64 half rows take 439 cycles with one cycle in eight reserved. The required
+rate at ``W = 4`` is 0.571 points per cycle, 448 cycles per tile, which
+leaves 9 cycles for six drains. The merger therefore starts a pass's reads
+as soon as the rows that they need are written, overlapping the drain of one
+pass with the start of the next. This design is built at ``W = 8``; the
+``W = 4`` build is tested for function, and its rate is not a target of this
+design.
+
+Region allocation
+~~~~~~~~~~~~~~~~~
+
+Each tile moves on its own. A region is free, filling, closed (waiting to
+sort), sorting (a pair of regions), sorted (waiting for the reducer) or
+reducing. The scheduler gives a free region, in this order of priority:
+
+1. to a closed tile waiting to sort, which needs a second region;
+2. to the fill, but never the last free region while a closed tile waits.
+
+A sorted tile goes to the reducer as soon as the reducer is free, so the
+last tile of a frame leaves without waiting for more input. With four
+regions this order cannot deadlock: a closed tile always finds its second
+region once the tile ahead of it has been sorted or reduced, and the fill
+waits while it does. When no region is free for the fill, the lane stalls,
+the point queue fills and ``pt_tready`` falls.
+
+Rates
+-----
+
+At ``W = 8`` the sustained rate is one point per cycle, set by the lane.
+Columns shorter than 16 points are paced by the interpolator at one pose per
+16 cycles. An input point beat carries two records, so the stream-in can
+run ahead of the lane until the point queue is full.
+
+======================================  ======================  ===================================
+figure                                  target                  printed by the sustained run as
+======================================  ======================  ===================================
+points accepted per cycle, steady state 1.0 at W = 8            ``FIGURE points_per_cycle``
+pass-through latency                    exactly 2 cycles        ``FIGURE passthrough_latency_cycles``
+======================================  ======================  ===================================
+
+Clocks, reset and test
+----------------------
+
+``clk`` is the only clock. Flip-flops that an enable holds for more than a
+few cycles sit behind clock gates (``ICGx1`` in the wrapper
+``market_pag_clock_gate``), whose test enable is ``scan_en``. Every
+flip-flop has a synchronous reset or none.
+
+``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
+and a two-stage tree, replicated for each group of units, resets the rest.
+A flip-flop ``port_block`` is set from the pin and the three reset stages
+and releases one cycle after the last of them; it forces ``pt_tready`` and
+``vx_tvalid`` low. If ``rst_n`` is low at rising edge ``k``:
+
+* from edge ``k`` on, ``pt_tready`` and ``vx_tvalid`` are low, so no
+  transfer completes at edge ``k+1`` or later;
+* at edge ``k+3`` every flip-flop with a reset takes its reset value, and
+  clock gates are enabled during reset so that gated flip-flops see it.
+
+If ``rst_n`` is high again from edge ``j`` on, the units leave reset at edge
+``j+3`` and the ports one cycle later, so the first transfer can complete at
+edge ``j+4``.
+
+Reset discards all data in flight: points in the queue, poses, tiles in the
+banks and voxels not yet sent. A voxel packet cut by reset ends without
+``vx_tlast``. The voxel edge, the origin and the error flag return to their
+reset values; the pose table keeps its contents, since the SRAM is not
+reset. After reset the block accepts and discards point beats until the
+first header arrives, since their header was lost. The pass-through
+flip-flops are not reset and keep their two-cycle latency throughout.
+
+Reset length
+~~~~~~~~~~~~
+
+The reset must cover the three register stages from the pin to the units'
+reset inputs and one edge at which the units take it: four cycles. The
+valid bits of every pipeline (lane, interpolator multipliers, network
+queues, reducer) are reset, so no data pipeline needs to be flushed with the
+clock running. The specified minimum is 16 cycles, which leaves 12 cycles of
+margin over the four that the logic needs. The testbench applies resets of
+exactly 16 cycles.
+
+Scan
+~~~~
+
+Every flip-flop is on one of 16 scan chains, stitched by location after
+placement. The kit's scan flip-flop has only an inverted output, so chains
+invert. In ``shift`` mode ``scan_en`` is 1 by case analysis and ``clk`` runs
+at 10 ns; in ``func`` mode ``scan_en`` is 0. No multicycle or false path is
+used.
+
+Port budgets
+------------
+
+The port budgets of the point, voxel and pass-through streams come from the
+block owner's requirements. The others are derived here.
+
+==============================  ======  ============  =============================================
+ports                           mode    budget        derivation
+==============================  ======  ============  =============================================
+``rst_n``                       func    input 500 ps  the SoC's reset register sits beside the block
+                                                      like the DMA; half the period, as the cross-die
+                                                      pass-through bus, bounds its wire
+``scan_en``                     func    case 0        held low in functional operation
+``scan_in``, ``scan_out``       func    2000 ps       unused in func; timed as in shift so that
+                                                      nothing is unconstrained
+every input                     shift   2000 ps       20% of the 10 ns shift period, from the tester
+every output                    shift   2000 ps       20% of the 10 ns shift period, to the tester
+``scan_en``                     shift   case 1        held high while shifting
+==============================  ======  ============  =============================================
+
+Drivers are ``BUFx2_ASAP7_75t_R`` and loads 10 fF on these ports, as on the
+streams.
+
+Memories
+--------
+
+==================  ===================  =============  ========  ======================================
+instance            macro                words x bits   ports     placement
+==================  ===================  =============  ========  ======================================
+``u_pose_table``    fakeregfile_64x64    64 x 64        1R 1W     west strip, pins east (MY)
+``u_bank[0..3]``    fakeregfile_128x64   128 x 64       1R 1W     west bank column, pins east (MY)
+``u_bank[4..7]``    fakeregfile_128x64   128 x 64       1R 1W     east bank column, pins west (R0)
+==================  ===================  =============  ========  ======================================
+
+Reads are synchronous: the word addressed at a rising edge with the read
+enable high appears 218 ps after that edge (typical view) and holds while
+the enable is low. Writes are full words with the mask tied high. A bank and
+the pose table never read and write one address in the same cycle, and an
+assertion in each wrapper checks it. The kit's views of these macros are
+typical only, so their paths carry a 10% derate, and figures that rest on
+them are estimates.
+
+Floorplan
+---------
+
+Data flows from west to east. The west strip holds the stream-in, the pose
+table, the interpolator and the lane. The two bank columns face a central
+network corridor holding the row sorter (west part), the merger (middle),
+the scheduler and bank ports, and the reducer (east part). The east strip
+holds the stream-out. The pass-through bus enters on the north edge, bit 0
+westmost, and leaves on the south edge at the same x. Its first stage sits
+in rows along the north edge under its pins and its second along the south
+edge above its pins, and it crosses the corridor on M7 between them.
+
+Each bank column stacks four banks of 33.6 um, which sets the core height
+near 142 um. The starting utilization is 46%, and the outline is resized
+from the first synthesis; its aspect stays between 1:1 and 1.3:1 with
+east-west the longer side. Signals use M1 to M7; M8 and M9 carry power, and
+the supply pins are on M9. The static drop is at most 2% on each rail, with
+2.5 mW in each bank and 1.0 mW in the pose table.
