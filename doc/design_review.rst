@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and who read only the requirements and the plan. A second reading of
+the plan added cases C1 to C4. Each row gives the failing case, its
+severity, the fix that is now in the specification, and the testbench run
+or flow run that covers it. Testbench runs are named by their ``+test``
+argument.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With columns of 32 points, a merge pass writes all eight banks in each
+       cycle, so the fill stalls about 80 cycles a tile (0.76 points per
+       cycle); with distinct keys the reducer starves the same way.
+     - serious
+     - One cycle in eight is reserved for a fill write and a reducer read,
+       and the merger holds its loop in it. Fill and reducer buffer two rows.
+     - ``workload`` (``FIGURE points_per_cycle``), ``distinct``
+   * - R2
+     - Back-to-back 32-point columns: the next header reaches the
+       interpolator about 10 cycles too late for each column.
+     - serious
+     - A 32-record point queue; headers go to the interpolator as they
+       arrive, with two poses in flight.
+     - ``columns`` (16-point columns back to back at 1.0), ``workload``
+   * - R3
+     - A pose-table write in the beat after a header changes that header's
+       pose, and a read and a write can meet on one word.
+     - serious
+     - A pose-table write waits until every earlier header has read its
+       four words. The wrapper asserts that no word is read and written in
+       one cycle.
+     - ``pose_write`` (writes 0 to 20 beats behind the header)
+   * - R4
+     - With reset through three register stages, the ports go on accepting
+       and sending for up to four beats after ``rst_n`` falls.
+     - serious
+     - ``port_block`` forces ``pt_tready`` and ``vx_tvalid`` low from the
+       first reset edge; the ports leave reset last. Data in flight is
+       discarded and a cut packet ends without ``vx_tlast``.
+     - ``reset``
+   * - R5
+     - At W = 4, lane i queued only bank i, so banks 4 to 7 fed no queue.
+     - serious for W = 4
+     - Lane i serves banks i and i + 4.
+     - the bench's W = 4 build (``make test-w4``)
+   * - R6
+     - A registered ``vx_tready`` loads one more voxel after the NPU drops
+       ready, and a voxel is lost.
+     - serious
+     - A two-entry register slice whose load enables take ``vx_tready``
+       from the pin.
+     - ``backpressure``
+   * - R7
+     - With fixed region roles, the last tile of a frame waits for the next
+       fill to close and never leaves.
+     - serious
+     - Each tile moves on its own; closing an empty tile does nothing.
+     - ``tiles``
+   * - R8
+     - Clock insertion counted against the port budgets gives up to -64 ps.
+     - not a fault
+     - Budgets count from the mean clock arrival; port registers are never
+       gated and sit at their edge.
+     - sign-off port budgets and skew at port registers; the clock skew
+       script
+   * - R9
+     - Pass-through stage 1 drives about 140 um of M7, past the slew limit
+       of a small flip-flop.
+     - minor
+     - Stage 1 is sized or buffered.
+     - sign-off electrical check
+   * - R9
+     - The shift must stay with its tile, or the reducer compares the wrong
+       key bits after an edge change.
+     - minor
+     - Each region keeps its tile's shift.
+     - ``config``
+   * - R9
+     - Writes outside a register's range were undefined.
+     - minor
+     - They change nothing and set an error flag.
+     - ``config``
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - After a mid-column reset the DMA resumes with the rest of the column.
+       Points without a header fill the queue, the next header can't pass
+       them, and the block hangs.
+     - serious
+     - After reset the block accepts and discards point beats until the
+       first header.
+     - ``reset`` (mid-column reset that resumes the same column)
+   * - C2
+     - With the output stalled, a fill takes the last free region while a
+       closed tile waits to sort; three regions end up holding closed
+       tiles and no sort can start.
+     - serious
+     - A closed tile waiting to sort has priority for a free region, and
+       the fill never takes the last free region while one waits.
+     - ``stall``
+   * - C3
+     - At W = 4, six passes leave about 9 cycles for six drains, so the
+       plan's 0.57 points per cycle is missed once drains are counted.
+     - serious for W = 4
+     - The specification requires passes to overlap at W = 4. This design
+       is built at W = 8, and the W = 4 rate is not a target of it.
+     - not measured at W = 4; the W = 4 build is tested for function only
+   * - C4
+     - The header's close flag could close the tile before or after that
+       column's points, and the model and RTL could share either reading.
+     - serious
+     - The flag closes the tile before the header's points, and a header
+       with the flag and no points is the end-of-frame flush.
+     - ``tiles``
