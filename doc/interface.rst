@@ -148,8 +148,8 @@ read request of a pose-table word              returns the word as written by ev
                                                port, which the interpolator has first
 EDGE or ORIGIN write mid-tile                  earlier points finish with the old value in the old
                                                tile; the tile closes; later points use the new value
-EDGE or ORIGIN write behind a header with      the header's pose is consumed unused, the tile closes
-no points yet                                  as for any such write
+EDGE or ORIGIN write behind a header with      the tile closes as for any such write; points that
+no points yet                                  follow, up to the next header, use that header's pose
 illegal write                                  no register changes, no tile closes, the error flag
                                                is set
 read response against voxel packets            a readback beat leaves only between the packets of

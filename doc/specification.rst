@@ -190,9 +190,10 @@ pose, and shorter columns are paced by the interpolator at 16 cycles a pose.
 
 The point queue carries each point with two flags: ``new column`` (take the
 next pose first) and ``close`` (close the open tile first). A header that is
-followed by another header, by a configuration write to the edge or origin,
-or by reset, before any of its points, is queued as a marker without a
-point, so that its pose is consumed and its close flag acts in stream order.
+followed by another header, or by a write to the edge or origin, before any
+of its points is queued as a marker without a point. The lane then takes
+that header's pose as its current pose, and the close flag acts in stream
+order. Points that follow the write, up to the next header, use that pose.
 
 A write to the voxel edge or the origin waits until every earlier point has
 left the lane, then closes the open tile and takes effect. A pose-table write

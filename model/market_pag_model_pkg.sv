@@ -55,6 +55,8 @@ package market_pag_model_pkg;
 
     // current column
     bit           header_seen;
+    bit           column_pose_known;
+    bit           column_pose_warned;
     longint       column_rotation[9];
     longint       column_translation[3];
     int unsigned  column_age;
@@ -96,6 +98,8 @@ package market_pag_model_pkg;
       origin = '0;
       error_flag = 0;
       header_seen = 0;
+      column_pose_known = 0;
+      column_pose_warned = 0;
       column_age = 0;
       foreach (column_rotation[k])
         column_rotation[k] = 0;
@@ -137,6 +141,15 @@ package market_pag_model_pkg;
         offset[a] = field16({16'h0, origin}, a);
       end
       intensity = 32'(record[55:48]);
+
+      // Count points moved by unwritten pose words
+      if (!column_pose_known) begin
+        unknown_pose_uses++;
+        if (!column_pose_warned)
+          $warning("market_pag_model: points of channel %0d use unwritten pose words", column_age);
+        column_pose_warned = 1;
+      end
+
       transform(column_rotation, column_translation, offset, point, q);
       if (tile_words.size() == 0)
         tile_shift = shift;
@@ -152,6 +165,8 @@ package market_pag_model_pkg;
         close_tile();
       interpolate(32'(age), 32'(offset), column_rotation, column_translation);
       column_age = 32'(age);
+      column_pose_known = pose_known(32'(age));
+      column_pose_warned = 0;
       header_seen = 1;
     endfunction
 
@@ -177,7 +192,7 @@ package market_pag_model_pkg;
       end
     endfunction
 
-    // Unwritten pose words read back as X and are counted, so a bench should not read them.
+    // Unwritten pose words read back as X and are counted, because the SRAM is not reset.
     function void read_register(logic [7:0] address);
       logic [63:0] value;
       if (address < 64) begin
@@ -257,14 +272,6 @@ package market_pag_model_pkg;
       longint qy;
       longint qz;
 
-      // Count a pose built on unwritten words
-      for (int k = 0; k < 4; k++) begin
-        if (!pose_written[4*channel + k]) begin
-          unknown_pose_uses++;
-          $warning("market_pag_model: channel %0d uses unwritten pose word %0d", channel, 4*channel + k);
-        end
-      end
-
       start_q = pose_table[4*channel];
       start_t = pose_table[4*channel + 1];
       end_q = pose_table[4*channel + 2];
@@ -299,6 +306,11 @@ package market_pag_model_pkg;
       rotation[6] = sat16(2 * (product(qx, qz) - product(qw, qy)));
       rotation[7] = sat16(2 * (product(qy, qz) + product(qw, qx)));
       rotation[8] = sat16(16384 - 2 * (product(qx, qx) + product(qy, qy)));
+    endfunction
+
+    function bit pose_known(int unsigned channel);
+      return pose_written[4*channel] && pose_written[4*channel + 1]
+          && pose_written[4*channel + 2] && pose_written[4*channel + 3];
     endfunction
 
     static function longint alpha(longint offset, longint reciprocal);
@@ -386,7 +398,7 @@ package market_pag_model_pkg;
     // Stimulus helpers
 
     // Pack four 16-bit fields from bit 0: a quaternion (w, x, y, z) or a translation (x, y, z, reciprocal)
-    static function logic [63:0] pose_word(longint field0, longint field1, longint field2, longint field3);
+    static function logic [63:0] pose_word(int field0, int field1, int field2, int field3);
       return {16'(field3), 16'(field2), 16'(field1), 16'(field0)};
     endfunction
 
@@ -395,7 +407,7 @@ package market_pag_model_pkg;
       return ((longint'(1) <<< 31) + duration) / (2 * duration);
     endfunction
 
-    static function logic [63:0] point_record(longint x, longint y, longint z, longint intensity);
+    static function logic [63:0] point_record(int x, int y, int z, int intensity);
       return {8'h0, 8'(intensity), 16'(z), 16'(y), 16'(x)};
     endfunction
 

@@ -29,6 +29,10 @@ module market_pag_model_test;
     end
   endfunction
 
+  function automatic void check_count(string name, int actual, int expected);
+    check_int(name, longint'(actual), longint'(expected));
+  endfunction
+
   // Send beats through the stream path
   function automatic void send_config(model_t model, logic [7:0] address, logic [63:0] data);
     model.put_beat(model_t::config_beat(address, data), 16'hFFFF, BEAT_CONFIG, 1'b1);
@@ -185,12 +189,12 @@ module market_pag_model_test;
     // Check sort words
     $display("case sort word");
     // s = 2, m = 14, q = (-5, 37, 300), age 3, intensity 200:
-    // k = (-2, 9, 75), offset binary (1FFE, 2009, 204B), l = (3, 1, 0), inverted intensity 55
-    // 204B << 49 | 2009 << 35 | 1FFE << 21 | 3 << 17 | 37 << 9 | 0 << 7 | 1 << 5 | 3 << 3
+    // k = (-2, 9, 75), offset binary (1FFE, 2009, 204B), l = (3, 1, 0), inverted intensity 55;
+    // in hex, 204B << 49 | 2009 << 35 | 1FFE << 21 | 3 << 17 | 37 << 9 | 0 << 7 | 1 << 5 | 3 << 3
     q = '{-5, 37, 300};
     check("s=2", 128'(model_t::sort_word(2, q, 3, 200)), 128'h4097_004b_ffc6_6e38);
-    // s = 6, m = 10: k = (-1, 0, 4), offset binary (1FF, 200, 204), l = (59, 37, 44)
-    // 204 << 53 | 200 << 43 | 1FF << 33 | 3 << 29 | 37 << 21 | 2C << 15 | 25 << 9 | 3B << 3
+    // s = 6, m = 10: k = (-1, 0, 4), offset binary (1FF, 200, 204), l = (59, 37, 44);
+    // in hex, 204 << 53 | 200 << 43 | 1FF << 33 | 3 << 29 | 37 << 21 | 2C << 15 | 25 << 9 | 3B << 3
     check("s=6", 128'(model_t::sort_word(6, q, 3, 200)), 128'h4090_03fe_66f6_4bd8);
 
     // Check three points in one voxel
@@ -202,22 +206,22 @@ module market_pag_model_test;
     send_points(model, model_t::point_record(1, 1, 1, 100), model_t::point_record(-1, 0, 0, 77), 16'hFFFF);
     send_header(model, 0, 0, 1'b0);
     send_points(model, model_t::point_record(3, 3, 3, 10), model_t::point_record(4, 4, 4, 200), 16'hFFFF);
-    check_int("voxels before flush", model.voxel_data.size(), 0);
+    check_count("voxels before flush", model.voxel_data.size(), 0);
     send_header(model, 0, 0, 1'b1);
-    check_int("voxels", model.voxel_data.size(), 2);
-    check_int("tiles closed", model.tiles_closed, 1);
+    check_count("voxels", model.voxel_data.size(), 2);
+    check_count("tiles closed", model.tiles_closed, 1);
     // key (-1, 0, 0) sorts first: rep (-1, 0, 0), intensity 77, age 2, mask 4, count 1
     check("voxel 0", model.voxel_data[0], 128'h0040_0109_3400_0000_03ff_fc00_0000_3fff);
-    check_int("voxel 0 last", model.voxel_last[0], 0);
+    check_count("voxel 0 last", int'(model.voxel_last[0]), 0);
     // key (0, 0, 0): rep (4, 4, 4) is newest (age 0) and brightest, mask 5, count 3
     check("voxel 1", model.voxel_data[1], 128'h00c0_0143_2000_1000_1000_1000_0000_0000);
-    check_int("voxel 1 last", model.voxel_last[1], 1);
+    check_count("voxel 1 last", int'(model.voxel_last[1]), 1);
 
     // Check an empty close
     $display("case empty close");
     send_header(model, 0, 0, 1'b1);
-    check_int("voxels", model.voxel_data.size(), 2);
-    check_int("tiles closed", model.tiles_closed, 1);
+    check_count("voxels", model.voxel_data.size(), 2);
+    check_count("tiles closed", model.tiles_closed, 1);
 
     // Check count saturation
     $display("case 256 points in one voxel");
@@ -229,16 +233,16 @@ module market_pag_model_test;
       send_points(model, model_t::point_record(j % 16, j / 16, 0, j),
                   model_t::point_record((j + 1) % 16, (j + 1) / 16, 0, j + 1), 16'hFFFF);
     // the 256th record closes the tile: rep (15, 15, 0), intensity 255, mask 1, count 255
-    check_int("voxels", model.voxel_data.size(), 1);
+    check_count("voxels", model.voxel_data.size(), 1);
     check("voxel", model.voxel_data[0], 128'h3fc0_0043_fc00_0000_3c00_3c00_0000_0000);
-    check_int("last", model.voxel_last[0], 1);
+    check_count("last", int'(model.voxel_last[0]), 1);
     // the 257th record opens a new tile, flushed with count 1
     send_points(model, model_t::point_record(0, 0, 0, 1), 64'h0, 16'h00FF);
-    check_int("voxels before flush", model.voxel_data.size(), 1);
+    check_count("voxels before flush", model.voxel_data.size(), 1);
     send_header(model, 0, 0, 1'b1);
-    check_int("voxels", model.voxel_data.size(), 2);
-    check_int("count of second tile", model.voxel_data[1][125:118], 1);
-    check_int("points accepted", model.points_accepted, 257);
+    check_count("voxels", model.voxel_data.size(), 2);
+    check_count("count of second tile", int'(model.voxel_data[1][125:118]), 1);
+    check_count("points accepted", model.points_accepted, 257);
 
     // Check an EDGE write mid-tile
     $display("case EDGE write mid-tile");
@@ -248,13 +252,13 @@ module market_pag_model_test;
     send_points(model, model_t::point_record(40, 0, 0, 9), 64'h0, 16'h00FF);
     send_config(model, EDGE_ADDR, 64'd64);
     // 40 >>> 4 = 2: key (2, 0, 0), rep (40, 0, 0), intensity 9, mask 1, count 1
-    check_int("voxels", model.voxel_data.size(), 1);
-    check("voxel s=4", model.voxel_data[0], 128'h0040_0024_0000_0000_00a0_0000_0000_0002);
+    check_count("voxels", model.voxel_data.size(), 1);
+    check("voxel s=4", model.voxel_data[0], 128'h0040_0040_2400_0000_0000_a000_0000_0002);
     // the same column continues at s = 6: 40 >>> 6 = 0
     send_points(model, model_t::point_record(40, 0, 0, 9), 64'h0, 16'h00FF);
     send_header(model, 0, 0, 1'b1);
-    check_int("voxels", model.voxel_data.size(), 2);
-    check("voxel s=6", model.voxel_data[1], 128'h0040_0024_0000_0000_00a0_0000_0000_0000);
+    check_count("voxels", model.voxel_data.size(), 2);
+    check("voxel s=6", model.voxel_data[1], 128'h0040_0040_2400_0000_0000_a000_0000_0000);
     send_read(model, EDGE_ADDR);
     check("EDGE readback", model.readback_data[0], model_t::readback_beat(EDGE_ADDR, 64'd64));
 
@@ -265,13 +269,13 @@ module market_pag_model_test;
     send_header(model, 0, 0, 1'b0);
     send_points(model, model_t::point_record(40, 0, 0, 9), 64'h0, 16'h00FF);
     send_config(model, EDGE_ADDR, 64'd12);
-    check_int("voxels", model.voxel_data.size(), 0);
+    check_count("voxels", model.voxel_data.size(), 0);
     send_read(model, STATUS_ADDR);
     send_read(model, EDGE_ADDR);
     check("STATUS after illegal EDGE", model.readback_data[0], model_t::readback_beat(STATUS_ADDR, 64'h0801));
     check("EDGE unchanged", model.readback_data[1], model_t::readback_beat(EDGE_ADDR, 64'd16));
     send_header(model, 0, 0, 1'b1);
-    check("tile kept at s=4", model.voxel_data[0], 128'h0040_0024_0000_0000_00a0_0000_0000_0002);
+    check("tile kept at s=4", model.voxel_data[0], 128'h0040_0040_2400_0000_0000_a000_0000_0002);
     send_config(model, STATUS_ADDR, 64'h1);
     send_read(model, STATUS_ADDR);
     check("STATUS cleared", model.readback_data[2], model_t::readback_beat(STATUS_ADDR, 64'h0800));
@@ -303,10 +307,32 @@ module market_pag_model_test;
     send_header(model, 0, 0, 1'b0);
     send_points(model, model_t::point_record(100, 0, 0, 3), 64'h0, 16'h00FF);
     send_header(model, 0, 0, 1'b1);
-    check_int("points discarded", model.points_discarded, 2);
-    check_int("voxels from reset", model.voxel_data.size() - voxels_before, 1);
-    check_int("count", model.voxel_data[$][125:118], 1);
-    check_int("rep x", model.voxel_data[$][57:42], 100);
+    check_count("points discarded", model.points_discarded, 2);
+    check_count("voxels from reset", model.voxel_data.size() - voxels_before, 1);
+    check_count("count", int'(model.voxel_data[$][125:118]), 1);
+    check_count("rep x", int'(model.voxel_data[$][57:42]), 100);
+
+    // Check an ORIGIN write mid-tile
+    $display("case ORIGIN write mid-tile");
+    model = new();
+    send_identity(model, 0);
+    send_header(model, 0, 0, 1'b0);
+    send_points(model, 64'h0, model_t::point_record(40, 0, 0, 9), 16'hFF00);
+    check_count("record 1 alone", model.points_accepted, 1);
+    send_config(model, ORIGIN_ADDR, model_t::pose_word(8, 0, 0, 0));
+    check_count("voxels", model.voxel_data.size(), 1);
+    check("voxel before ORIGIN", model.voxel_data[0], 128'h0040_0040_2400_0000_0000_a000_0000_0002);
+    // 40 - 8 = 32: key (2, 0, 0), rep (32, 0, 0)
+    send_points(model, model_t::point_record(40, 0, 0, 9), 64'h0, 16'h00FF);
+    send_header(model, 0, 0, 1'b1);
+    check("voxel after ORIGIN", model.voxel_data[1], 128'h0040_0040_2400_0000_0000_8000_0000_0002);
+
+    // Check points moved by unwritten pose words
+    $display("case unwritten pose words (one warning expected)");
+    send_header(model, 9, 0, 1'b0);
+    check_count("uses before points", model.unknown_pose_uses, 0);
+    send_points(model, model_t::point_record(1, 1, 1, 1), model_t::point_record(2, 2, 2, 2), 16'hFFFF);
+    check_count("uses", model.unknown_pose_uses, 2);
 
     // Check STATUS at W = 4
     $display("case W = 4");
