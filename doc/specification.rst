@@ -189,7 +189,9 @@ the current one. A column of 16 or more points therefore never waits for its
 pose, and shorter columns are paced by the interpolator at 16 cycles a pose.
 
 The point queue carries each point with two flags: ``new column`` (take the
-next pose first) and ``close`` (close the open tile first). A header that is
+next pose first) and ``close`` (close the open tile first). A header with the
+close flag puts a close marker without a point into the queue at once, so
+that a flush closes the tile without waiting for more input. A header that is
 followed by another header, or by a write to the edge or origin, before any
 of its points is queued as a marker without a point. The lane then takes
 that header's pose as its current pose, and the close flag acts in stream
