@@ -265,8 +265,11 @@ output row. This choice is the only state in the one-cycle loop.
 Each bank's read port refills both of its queues, one word per cycle. The
 pointers of ``A`` and ``B`` advance by ``W`` words together in each cycle,
 so each bank is asked for at most two words in a cycle and for its share
-within two words over any interval; queues of four words with a read
-latency of two cycles never run dry.
+within two words over any interval. A read takes four cycles from request
+to queue (request register, bank, data register, queue), so queues of four
+words let the loop stall at the start of each pass and on runs that are
+already in order. A tile sort takes 237 cycles on average and 244 at most
+at ``W = 8``, within the 256 cycles that a tile takes to fill.
 
 Bank ports and reserved cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
