@@ -135,7 +135,8 @@ module market_pag_bank_ports #(
     assign push_data[64*b +: 64] = pad_held ? PAD : data;
     assign rr_row[64*b +: 64] = data;
 
-    // write register
+    // write register, selected by the merger's flop since the fill's
+    // strobe comes late through the schedule
     if (W == 8) begin : g_full
       assign write_merge = merge_write;
     end else begin : g_half
@@ -159,8 +160,8 @@ module market_pag_bank_ports #(
     );
 
     always_ff @(posedge write_clk) begin
-      bank_wr_addr[7*b +: 7] <= fill_write ? fill_address : merge_write_address;
-      bank_wr_data[64*b +: 64] <= fill_write ? fill_row[64*b +: 64] : merge_write_words[64*(b % W) +: 64];
+      bank_wr_addr[7*b +: 7] <= merge_write ? merge_write_address : fill_address;
+      bank_wr_data[64*b +: 64] <= merge_write ? merge_write_words[64*(b % W) +: 64] : fill_row[64*b +: 64];
     end
   end
 

@@ -5,7 +5,8 @@ module market_pag_merge_queue #(
   parameter int DEPTH = 4,
   parameter int LANE = 0,
   parameter bit SIDE_B = 1'b0,
-  parameter int PAIR_BITS = (W == 8) ? 4 : 5
+  parameter int PAIR_BITS = (W == 8) ? 4 : 5,
+  parameter int KEY = PAIR_BITS + 65
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -31,33 +32,27 @@ module market_pag_merge_queue #(
   input  logic                 push,
   input  logic [63:0]          push_data,
 
-  // merge loop
-  output logic [63:0]          head,
-  output logic [PAIR_BITS-1:0] head_pair,
-  output logic                 head_ready,
-  output logic                 head_ended,
+  // merge loop: keys are {ended, pair, word}
+  output logic [KEY-1:0]       head,
+  output logic                 head_valid,
+  output logic [KEY-1:0]       second,
+  output logic                 second_valid,
+  output logic [KEY-1:0]       source_key,
+  output logic                 source_valid,
   input  logic                 pop
 );
 
   localparam int LOGW = (W == 8) ? 3 : 2;
   localparam int TOTAL = 128 / W;
-  localparam int REST = DEPTH - 1;
+  localparam int REST = DEPTH - 2;
 
   logic [REST-1:0][63:0] rest;
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            rest_count;
   logic                  rest_not_empty;
-  logic                  head_valid;
-  logic                  head_load;
-  logic                  head_takes_push;
-  logic                  rest_push;
-  logic                  rest_pop;
-  logic [63:0]           head_next;
-  logic                  head_clk;
   logic [5:0]            issued;
-  logic [5:0]            popped;
-  logic [5:0]            popped_next;
+  logic [5:0]            taken;
   logic [2:0]            credit;
   logic [7:0]            position;
   logic [7:0]            run;
@@ -66,7 +61,19 @@ module market_pag_merge_queue #(
   logic                  wrap;
   logic [7:0]            unit;
   logic                  written_ok;
-  logic [PAIR_BITS-1:0]  pair_next;
+
+  // next word for the front registers
+  logic                  source_ended;
+  logic                  source_take;
+  logic                  source_word_take;
+  logic [63:0]           source_word;
+  logic                  rest_push;
+  logic                  rest_pop;
+  logic                  head_load;
+  logic                  second_load;
+  logic [KEY-1:0]        head_next;
+  logic                  head_clk;
+  logic                  second_clk;
 
   // Run A of a pair starts at a multiple of twice the run length and run B
   // one run length later, so the B address is the A position with that bit set.
@@ -98,7 +105,7 @@ module market_pag_merge_queue #(
       if (grant) begin
         issued <= issued + 6'd1;
       end
-      credit <= credit + 3'(grant) - 3'(pop);
+      credit <= credit + 3'(grant) - 3'(pop && !head[KEY-1]);
     end
   end
 
@@ -110,55 +117,45 @@ module market_pag_merge_queue #(
     end
   end
 
-  // head pair index and end of the run
-  assign popped_next = popped + 6'd1;
-  assign pair_next = PAIR_BITS'(popped_next >> pass);
+  // Words enter the front in run order, so the count of words taken gives
+  // each word its pair index. Past the run's last word the source gives an
+  // ended key, which sorts after every word.
+  assign source_ended = taken == 6'(TOTAL);
+  assign source_valid = rest_not_empty || push || source_ended;
+  assign source_word = rest_not_empty ? rest[read_pointer] : push_data;
+  assign source_key = {source_ended, PAIR_BITS'(taken >> pass), source_word};
+
+  // The pop only enables the clock gates: the head takes the second word,
+  // or the source when the second register is empty.
+  assign source_take = source_valid && (!head_valid || !second_valid || pop);
+  assign source_word_take = source_take && !source_ended;
+  assign head_load = (!head_valid || pop) && (second_valid || source_valid);
+  assign head_next = second_valid ? second : source_key;
+  assign second_load = source_valid && (second_valid ? pop : head_valid && !pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      popped <= 6'(TOTAL);
-      head_pair <= '0;
-      head_ended <= 1'b1;
+      taken <= 6'(TOTAL);
     end else if (init) begin
-      popped <= 6'd0;
-      head_pair <= '0;
-      head_ended <= 1'b0;
-    end else if (pop) begin
-      popped <= popped_next;
-      head_pair <= pair_next;
-      head_ended <= popped_next == 6'(TOTAL);
+      taken <= 6'd0;
+    end else if (source_word_take) begin
+      taken <= taken + 6'd1;
     end
   end
-
-  // The head has its own register, so the merge loop compares flip-flop
-  // outputs and a pop only enables the head's clock gate.
-  assign head_takes_push = (pop || !head_valid) && !rest_not_empty;
-  assign head_load = (pop || !head_valid) && (rest_not_empty || push);
-  assign head_next = rest_not_empty ? rest[read_pointer] : push_data;
-  assign rest_push = push && !head_takes_push;
-  assign rest_pop = pop && rest_not_empty;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || init) begin
       head_valid <= 1'b0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      rest_count <= 3'd0;
-      rest_not_empty <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      head_valid <= head_load || (head_valid && !pop);
-      if (rest_push) begin
-        write_pointer <= (write_pointer == 2'(REST - 1)) ? 2'd0 : write_pointer + 2'd1;
+      if (!head_valid || pop) begin
+        head_valid <= second_valid || source_valid;
       end
-      if (rest_pop) begin
-        read_pointer <= (read_pointer == 2'(REST - 1)) ? 2'd0 : read_pointer + 2'd1;
+      if (second_valid ? pop : head_valid && !pop) begin
+        second_valid <= source_valid;
       end
-      rest_count <= rest_count + 3'(rest_push) - 3'(rest_pop);
-      rest_not_empty <= rest_count + 3'(rest_push) - 3'(rest_pop) != 3'd0;
     end
   end
-
-  assign head_ready = head_valid || head_ended;
 
   market_pag_clock_gate u_head_gate (
     .clk         (clk),
@@ -171,7 +168,40 @@ module market_pag_merge_queue #(
     head <= head_next;
   end
 
-  // queue behind the head, one gated register each
+  market_pag_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second <= source_key;
+  end
+
+  // words waiting behind the front registers
+  assign rest_push = push && !(source_word_take && !rest_not_empty);
+  assign rest_pop = source_word_take && rest_not_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      rest_count <= 3'd0;
+      rest_not_empty <= 1'b0;
+    end else begin
+      if (rest_push) begin
+        write_pointer <= (write_pointer == 2'(REST - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (rest_pop) begin
+        read_pointer <= (read_pointer == 2'(REST - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      rest_count <= rest_count + 3'(rest_push) - 3'(rest_pop);
+      rest_not_empty <= rest_count + 3'(rest_push) - 3'(rest_pop) != 3'd0;
+    end
+  end
+
+  // one gated register each
   for (genvar k = 0; k < REST; k++) begin : g_entry
     logic  entry_enable;
     logic  entry_clk;
@@ -194,6 +224,7 @@ module market_pag_merge_queue #(
     if (!rst) begin
       assert (!(pop && !head_valid));
       assert (!(rest_push && rest_count == 3'(REST)));
+      assert (!(push && source_ended));
     end
   end
 

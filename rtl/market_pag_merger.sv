@@ -45,6 +45,7 @@ module market_pag_merger #(
   localparam int UNITS = 256 / W;
   localparam int PAIR_BITS = 7 - LOGW;
   localparam int META = 9;
+  localparam int KEY = PAIR_BITS + 65;
 
   logic       finishing;
   logic [2:0] pass;
@@ -57,7 +58,7 @@ module market_pag_merger #(
   logic       advance;
   logic       last_unit;
   logic       pass_end;
-  logic       ready_all;
+  logic       compared_all;
   logic [2:0] new_pass;
 
   // queue signals, indexed by lane
@@ -69,10 +70,12 @@ module market_pag_merger #(
   logic [W-1:0]         a_grant;
   logic [W-1:0]         a_push;
   logic [63:0]          a_push_data [W];
-  logic [63:0]          a_head [W];
-  logic [PAIR_BITS-1:0] a_pair [W];
-  logic [W-1:0]         a_ready;
-  logic [W-1:0]         a_ended;
+  logic [KEY-1:0]       a_head [W];
+  logic [W-1:0]         a_head_valid;
+  logic [KEY-1:0]       a_second [W];
+  logic [W-1:0]         a_second_valid;
+  logic [KEY-1:0]       a_source [W];
+  logic [W-1:0]         a_source_valid;
   logic [W-1:0]         a_pop;
   logic [W-1:0]         b_request;
   logic [W-1:0]         b_high;
@@ -82,15 +85,21 @@ module market_pag_merger #(
   logic [W-1:0]         b_grant;
   logic [W-1:0]         b_push;
   logic [63:0]          b_push_data [W];
-  logic [63:0]          b_head [W];
-  logic [PAIR_BITS-1:0] b_pair [W];
-  logic [W-1:0]         b_ready;
-  logic [W-1:0]         b_ended;
+  logic [KEY-1:0]       b_head [W];
+  logic [W-1:0]         b_head_valid;
+  logic [KEY-1:0]       b_second [W];
+  logic [W-1:0]         b_second_valid;
+  logic [KEY-1:0]       b_source [W];
+  logic [W-1:0]         b_source_valid;
   logic [W-1:0]         b_pop;
 
   // bank grants
   logic [7:0] bank_grant_a;
   logic [7:0] bank_grant_b;
+
+  // compare registers, indexed by the lane of run A
+  logic [W-1:0]    a_after_b;
+  logic [W-1:0]    compared_next;
 
   // choice register
   logic [W*64-1:0] chosen;
@@ -102,8 +111,15 @@ module market_pag_merger #(
   logic            partial_busy;
 
   // pass sequence
-  assign ready_all = &a_ready && &b_ready;
-  assign advance = busy && !finishing && !hold && ready_all;
+  assign advance = busy && !finishing && !hold && compared_all;
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      compared_all <= 1'b0;
+    end else begin
+      compared_all <= &compared_next;
+    end
+  end
   assign last_unit = units == 6'(UNITS - 1);
   assign pass_end = advance && last_unit;
   assign init = start || (pass_end && pass != 3'(PASSES - 1));
@@ -169,10 +185,16 @@ module market_pag_merger #(
 
   // queues and comparators
   for (genvar i = 0; i < W; i++) begin : g_lane
-    logic [PAIR_BITS+63:0] key_a;
-    logic [PAIR_BITS+63:0] key_b;
-    logic                  a_after_b;
-    logic                  take_a;
+    logic  now_after;
+    logic  after_a;
+    logic  after_b;
+    logic  after_a_source;
+    logic  after_b_source;
+    logic  next_after_a;
+    logic  next_after_b;
+    logic  next_valid_a;
+    logic  next_valid_b;
+    logic  take_a;
 
     market_pag_merge_queue #(
       .W      (W),
@@ -198,9 +220,11 @@ module market_pag_merger #(
       .push            (a_push[i]),
       .push_data       (a_push_data[i]),
       .head            (a_head[i]),
-      .head_pair       (a_pair[i]),
-      .head_ready      (a_ready[i]),
-      .head_ended      (a_ended[i]),
+      .head_valid      (a_head_valid[i]),
+      .second          (a_second[i]),
+      .second_valid    (a_second_valid[i]),
+      .source_key      (a_source[i]),
+      .source_valid    (a_source_valid[i]),
       .pop             (a_pop[i])
     );
 
@@ -228,28 +252,96 @@ module market_pag_merger #(
       .push            (b_push[i]),
       .push_data       (b_push_data[i]),
       .head            (b_head[i]),
-      .head_pair       (b_pair[i]),
-      .head_ready      (b_ready[i]),
-      .head_ended      (b_ended[i]),
+      .head_valid      (b_head_valid[i]),
+      .second          (b_second[i]),
+      .second_valid    (b_second_valid[i]),
+      .source_key      (b_source[i]),
+      .source_valid    (b_source_valid[i]),
       .pop             (b_pop[i])
     );
 
-    // Lane i meets run B in lane W-1-i; A wins a tie, and an ended run never wins.
-    assign key_a = {a_pair[i], a_head[i]};
-    assign key_b = {b_pair[W-1-i], b_head[W-1-i]};
-
+    // Lane i meets run B in lane W-1-i, and A wins a tie. An ended run has
+    // its key's top bit set, so it never wins against a word.
+    // The loop holds no compare: each cycle compares the heads and, for
+    // either choice, the pair of heads that the choice leaves, and the choice
+    // only selects which result the compare register keeps.
     market_pag_compare #(
-      .WIDTH (PAIR_BITS + 64)
-    ) u_compare (
-      .a         (key_a),
-      .b         (key_b),
-      .a_greater (a_after_b)
+      .WIDTH (KEY)
+    ) u_compare_now (
+      .a         (a_head[i]),
+      .b         (b_head[W-1-i]),
+      .a_greater (now_after)
     );
 
-    assign take_a = b_ended[W-1-i] || (!a_ended[i] && !a_after_b);
+    market_pag_compare #(
+      .WIDTH (KEY)
+    ) u_compare_after_a (
+      .a         (a_second[i]),
+      .b         (b_head[W-1-i]),
+      .a_greater (after_a)
+    );
+
+    market_pag_compare #(
+      .WIDTH (KEY)
+    ) u_compare_after_b (
+      .a         (a_head[i]),
+      .b         (b_second[W-1-i]),
+      .a_greater (after_b)
+    );
+
+    // A run whose second register is empty passes its refill word straight
+    // to the head, so that word is compared as well.
+    market_pag_compare #(
+      .WIDTH (KEY)
+    ) u_compare_after_a_source (
+      .a         (a_source[i]),
+      .b         (b_head[W-1-i]),
+      .a_greater (after_a_source)
+    );
+
+    market_pag_compare #(
+      .WIDTH (KEY)
+    ) u_compare_after_b_source (
+      .a         (a_head[i]),
+      .b         (b_source[W-1-i]),
+      .a_greater (after_b_source)
+    );
+
+    assign next_after_a = a_second_valid[i] ? after_a : after_a_source;
+    assign next_after_b = b_second_valid[W-1-i] ? after_b : after_b_source;
+    assign next_valid_a = a_second_valid[i] || a_source_valid[i];
+    assign next_valid_b = b_second_valid[W-1-i] || b_source_valid[W-1-i];
+
+    // An empty head takes its refill word while the loop waits, so the
+    // result follows the heads as they will be.
+    always_comb begin
+      if (advance) begin
+        compared_next[i] = take_a ? next_valid_a : next_valid_b;
+      end else if (a_head_valid[i] || b_head_valid[W-1-i]) begin
+        compared_next[i] = (a_head_valid[i] || a_source_valid[i])
+                        && (b_head_valid[W-1-i] || b_source_valid[W-1-i]);
+      end else begin
+        compared_next[i] = 1'b0;
+      end
+    end
+
+    // A result is kept only when the registers that it compared become the heads.
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        a_after_b[i] <= take_a ? next_after_a : next_after_b;
+      end else if (!a_head_valid[i]) begin
+        a_after_b[i] <= after_a_source;
+      end else if (!b_head_valid[W-1-i]) begin
+        a_after_b[i] <= after_b_source;
+      end else begin
+        a_after_b[i] <= now_after;
+      end
+    end
+
+    assign take_a = !a_after_b[i];
     assign a_pop[i] = advance && take_a;
     assign b_pop[W-1-i] = advance && !take_a;
-    assign chosen_next[64*i +: 64] = take_a ? a_head[i] : b_head[W-1-i];
+    assign chosen_next[64*i +: 64] = take_a ? a_head[i][63:0] : b_head[W-1-i][63:0];
 
     // grants and refill, from bank i at W = 8 and banks i and i + 4 at W = 4
     if (W == 8) begin : g_one_bank

@@ -80,16 +80,19 @@ module market_pag_sched #(
   endfunction
 
   // phase of the eight-cycle schedule
+  // Decode the reserved and hold cycles a cycle early, since the merge loop
+  // and the bank grants take them late in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 3'd0;
+      reserved <= 1'b1;
+      hold <= 1'b0;
     end else begin
       phase <= phase + 3'd1;
+      reserved <= phase == 3'd7;
+      hold <= phase + 3'd1 == HOLD_PHASE;
     end
   end
-
-  assign reserved = phase == 3'd0;
-  assign hold = phase == HOLD_PHASE;
 
   // fill row writes in the reserved cycle
   assign row_take = reserved && row_valid && (row_marker || fill_valid);

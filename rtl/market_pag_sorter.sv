@@ -33,6 +33,7 @@ module market_pag_sorter #(
 
   logic [2:0]   step;
   logic         sorting;
+  logic         loading;
   logic         swap_far;
   logic [3:0]   descending;
   logic [2:0]   next_step;
@@ -105,19 +106,25 @@ module market_pag_sorter #(
     assign swap[c] = greater ^ descending[c];
   end
 
-  // Each slot takes its word through the early selects (load, index bit
-  // swap) first, so the late compare result drives only the last mux.
+  // Each slot takes its word through the index bit swap first, so the late
+  // compare result drives only the last mux. The row is loaded only while
+  // the sorter is idle, so a flop selects the load and the late load strobe
+  // drives nothing but the row clock gate. The select flop, loading, is the
+  // inverse of sorting and kept apart from it, so that its 512 loads do not
+  // slow the handshake.
   for (genvar p = 0; p < 8; p++) begin : g_slot
     localparam int NEAR = (p & 4) | ((p & 1) << 1) | ((p >> 1) & 1);
     localparam int FAR = (p & 2) | ((p & 1) << 2) | ((p >> 2) & 1);
     logic [63:0] keep_word;
     logic [63:0] swap_word;
+    logic [63:0] step_word;
     logic        take_swap;
 
-    assign keep_word = load ? load_row[64*p +: 64] : swap_far ? word[FAR] : word[NEAR];
-    assign swap_word = load ? load_row[64*p +: 64] : swap_far ? word[FAR ^ 1] : word[NEAR ^ 1];
-    assign take_swap = !load && (swap_far ? swap[FAR / 2] : swap[NEAR / 2]);
-    assign next_row[64*p +: 64] = take_swap ? swap_word : keep_word;
+    assign keep_word = swap_far ? word[FAR] : word[NEAR];
+    assign swap_word = swap_far ? word[FAR ^ 1] : word[NEAR ^ 1];
+    assign take_swap = swap_far ? swap[FAR / 2] : swap[NEAR / 2];
+    assign step_word = take_swap ? swap_word : keep_word;
+    assign next_row[64*p +: 64] = loading ? load_row[64*p +: 64] : step_word;
   end
 
   // sorted row in word order
@@ -136,6 +143,7 @@ module market_pag_sorter #(
     if (rst) begin
       busy <= 1'b0;
       sorting <= 1'b0;
+      loading <= 1'b1;
       step <= 3'd0;
       swap_far <= 1'b0;
       descending <= 4'b0000;
@@ -150,6 +158,7 @@ module market_pag_sorter #(
       if (load) begin
         busy <= 1'b1;
         sorting <= 1'b1;
+        loading <= 1'b0;
         row_last <= load_last;
         row_marker <= load_marker;
       end else begin
@@ -158,6 +167,7 @@ module market_pag_sorter #(
         end
         if (sorting && step == 3'(STEPS - 1)) begin
           sorting <= 1'b0;
+          loading <= 1'b1;
         end
         if (mark_last) begin
           row_last <= 1'b1;
@@ -186,6 +196,12 @@ module market_pag_sorter #(
 
   always_ff @(posedge row_clk) begin
     held <= next_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(load && sorting));
+    end
   end
 
 endmodule
