@@ -268,7 +268,7 @@ so each bank is asked for at most two words in a cycle and for its share
 within two words over any interval. A read takes four cycles from request
 to queue (request register, bank, data register, queue), so queues of four
 words let the loop stall at the start of each pass and on runs that are
-already in order. A tile sort takes 237 cycles on average and 244 at most
+already in order. A tile sort takes 237 cycles on average and 242 at most
 at ``W = 8``, within the 256 cycles that a tile takes to fill.
 
 Bank ports and reserved cycles

@@ -14,10 +14,9 @@ module market_pag_merge_queue #(
 
   // pass control
   input  logic                 init,
-  input  logic [2:0]           pass,
+  input  logic                 restart,
   input  logic [1:0]           source,
   input  logic [5:0]           rows,
-  input  logic                 check,
   input  logic [6:0]           written,
 
   // bank read request
@@ -45,25 +44,36 @@ module market_pag_merge_queue #(
   localparam int LOGW = (W == 8) ? 3 : 2;
   localparam int TOTAL = 128 / W;
   localparam int REST = DEPTH - 2;
+  localparam int SLICES = 4;
 
   logic [REST-1:0][63:0] rest;
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
+  logic [1:0]            next_read;
+  logic                  next_not_empty;
+  logic [REST-1:0]       read_select [SLICES];
+  logic [SLICES-1:0]     push_select;
   logic [2:0]            rest_count;
   logic                  rest_not_empty;
   logic [5:0]            issued;
   logic [5:0]            taken;
   logic [2:0]            credit;
-  logic [7:0]            position;
   logic [7:0]            run;
+  logic [7:0]            next_run;
   logic [7:0]            address_position;
   logic [7:0]            stepped;
   logic                  wrap;
-  logic [7:0]            unit;
+  logic [7:0]            next_address;
+  logic                  issuing;
+  logic                  check;
+  logic                  granted;
+  logic                  written_now;
+  logic                  written_after;
   logic                  written_ok;
 
   // next word for the front registers
   logic                  source_ended;
+  logic [PAIR_BITS-1:0]  pair;
   logic                  source_take;
   logic                  source_word_take;
   logic [63:0]           source_word;
@@ -75,19 +85,51 @@ module market_pag_merge_queue #(
   logic                  head_clk;
   logic                  second_clk;
 
-  // Run A of a pair starts at a multiple of twice the run length and run B
-  // one run length later, so the B address is the A position with that bit set.
-  assign run = 8'(W) << pass;
-  assign address_position = SIDE_B ? position | run : position;
+  // Each queue keeps its own run length and check flag, set at each pass
+  // start, so that the pass count does not fan out to every queue.
+  assign next_run = restart ? 8'(W) : run << 1;
 
-  // next A position, skipping the B run at the end of each A run
-  assign stepped = position + 8'(W);
+  always_ff @(posedge clk) begin
+    if (init) begin
+      run <= next_run;
+      check <= !restart;
+    end
+  end
+
+  // Run A of a pair starts at a multiple of twice the run length and run B
+  // one run length later, so the B address is the A position with that bit
+  // set. Stepping by W and skipping the other run at the end of each run
+  // gives the next address of either run.
+  assign stepped = address_position + 8'(W);
   assign wrap = ((stepped & (run - 8'd1)) >> LOGW) == 8'd0;
+  assign next_address = wrap ? stepped + run : stepped;
+
+  always_ff @(posedge clk) begin
+    if (init) begin
+      address_position <= SIDE_B ? 8'(LANE) | next_run : 8'(LANE);
+    end else if (grant) begin
+      address_position <= next_address;
+    end
+  end
+
+  // Check the written rows a cycle ahead, for the address as it is and as
+  // a grant leaves it. The count only grows within a pass, so the stale
+  // answer is safe; none is kept across a pass start.
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      granted <= 1'b0;
+      written_now <= 1'b0;
+      written_after <= 1'b0;
+    end else begin
+      granted <= grant;
+      written_now <= (address_position >> LOGW) < {1'b0, written};
+      written_after <= (next_address >> LOGW) < {1'b0, written};
+    end
+  end
 
   // request
-  assign unit = address_position >> LOGW;
-  assign written_ok = !check || unit < {1'b0, written};
-  assign request = issued != 6'(TOTAL) && credit != 3'(DEPTH) && written_ok;
+  assign written_ok = !check || (granted ? written_after : written_now);
+  assign request = issuing && credit != 3'(DEPTH) && written_ok;
   assign request_high = address_position[2];
   assign request_address = {source, address_position[7:3]};
   assign request_pad = {1'b0, address_position[7:3]} >= rows;
@@ -97,33 +139,37 @@ module market_pag_merge_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= 6'(TOTAL);
+      issuing <= 1'b0;
       credit <= 3'd0;
     end else if (init) begin
       issued <= 6'd0;
+      issuing <= 1'b1;
       credit <= 3'd0;
     end else begin
       if (grant) begin
         issued <= issued + 6'd1;
+        issuing <= issued != 6'(TOTAL - 1);
       end
       credit <= credit + 3'(grant) - 3'(pop && !head[KEY-1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (init) begin
-      position <= 8'(LANE);
-    end else if (grant) begin
-      position <= wrap ? stepped + run : stepped;
     end
   end
 
   // Words enter the front in run order, so the count of words taken gives
   // each word its pair index. Past the run's last word the source gives an
   // ended key, which sorts after every word.
-  assign source_ended = taken == 6'(TOTAL);
   assign source_valid = rest_not_empty || push || source_ended;
-  assign source_word = rest_not_empty ? rest[read_pointer] : push_data;
-  assign source_key = {source_ended, PAIR_BITS'(taken >> pass), source_word};
+  assign source_key = {source_ended, pair, source_word};
+
+  // Select the refill word by flops, one per entry and one for the port,
+  // since the word starts the compare path.
+  always_comb begin
+    for (int j = 0; j < SLICES; j++) begin
+      source_word[16*j +: 16] = push_select[j] ? push_data[16*j +: 16] : 16'd0;
+      for (int k = 0; k < REST; k++) begin
+        source_word[16*j +: 16] = source_word[16*j +: 16] | (read_select[j][k] ? rest[k][16*j +: 16] : 16'd0);
+      end
+    end
+  end
 
   // The pop only enables the clock gates: the head takes the second word,
   // or the source when the second register is empty.
@@ -136,10 +182,18 @@ module market_pag_merge_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       taken <= 6'(TOTAL);
+      source_ended <= 1'b1;
+      pair <= '0;
     end else if (init) begin
       taken <= 6'd0;
+      source_ended <= 1'b0;
+      pair <= '0;
     end else if (source_word_take) begin
       taken <= taken + 6'd1;
+      source_ended <= taken == 6'(TOTAL - 1);
+      if ((8'(taken + 6'd1) & ((run >> LOGW) - 8'd1)) == 8'd0) begin
+        pair <= pair + 1'b1;
+      end
     end
   end
 
@@ -183,6 +237,9 @@ module market_pag_merge_queue #(
   assign rest_push = push && !(source_word_take && !rest_not_empty);
   assign rest_pop = source_word_take && rest_not_empty;
 
+  assign next_read = !rest_pop ? read_pointer : (read_pointer == 2'(REST - 1)) ? 2'd0 : read_pointer + 2'd1;
+  assign next_not_empty = rest_count + 3'(rest_push) - 3'(rest_pop) != 3'd0;
+
   always_ff @(posedge clk) begin
     if (rst || init) begin
       write_pointer <= 2'd0;
@@ -193,11 +250,26 @@ module market_pag_merge_queue #(
       if (rest_push) begin
         write_pointer <= (write_pointer == 2'(REST - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
-      if (rest_pop) begin
-        read_pointer <= (read_pointer == 2'(REST - 1)) ? 2'd0 : read_pointer + 2'd1;
-      end
+      read_pointer <= next_read;
       rest_count <= rest_count + 3'(rest_push) - 3'(rest_pop);
-      rest_not_empty <= rest_count + 3'(rest_push) - 3'(rest_pop) != 3'd0;
+      rest_not_empty <= next_not_empty;
+    end
+  end
+
+  // Keep one copy of the selects for each quarter of the word, so that
+  // synthesis does not merge the copies back into one heavily loaded flop.
+  for (genvar j = 0; j < SLICES; j++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || init) begin
+        read_select[j] <= '0;
+        push_select[j] <= 1'b1;
+      end else begin
+        for (int k = 0; k < REST; k++) begin
+          read_select[j][k] <= next_not_empty && next_read == 2'(k);
+        end
+        push_select[j] <= !next_not_empty;
+      end
     end
   end
 

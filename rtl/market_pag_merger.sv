@@ -10,7 +10,7 @@ module market_pag_merger #(
 
   // bank schedule
   input  logic            reserved,
-  input  logic            hold,
+  input  logic            hold_next,
 
   // tile to sort
   input  logic            start,
@@ -55,10 +55,14 @@ module market_pag_merger #(
   logic [5:0] units;
   logic [6:0] written [2];
   logic       init;
+  logic       queue_init;
+  logic       queue_restart;
+  logic       pass_init;
+  logic       last_unit_next;
   logic       advance;
+  logic       advance_next;
   logic       last_unit;
   logic       pass_end;
-  logic       compared_all;
   logic [2:0] new_pass;
 
   // queue signals, indexed by lane
@@ -99,6 +103,7 @@ module market_pag_merger #(
 
   // compare registers, indexed by the lane of run A
   logic [W-1:0]    a_after_b;
+  logic [W-1:0]    a_after_b_next;
   logic [W-1:0]    compared_next;
 
   // choice register
@@ -110,16 +115,41 @@ module market_pag_merger #(
   logic [META-1:0] out_meta;
   logic            partial_busy;
 
-  // pass sequence
-  assign advance = busy && !finishing && !hold && compared_all;
+  // Decide the advance a cycle ahead, from the state that the next cycle
+  // will hold, so that the loop and the queue pops start from flip-flops.
+  assign advance_next = busy && !finishing && !start && !pass_end && !queue_restart && !hold_next && &compared_next;
+
+  // The queues take a pass start from flip-flops: on time at the end of a
+  // pass, decided with the advance, and a cycle late at the start of a tile,
+  // when the loop waits that cycle while the queues still hold the last tile.
+  assign last_unit_next = advance ? units == 6'(UNITS - 2) : last_unit;
+  assign queue_init = queue_restart || pass_init;
 
   always_ff @(posedge clk) begin
-    if (rst || init) begin
-      compared_all <= 1'b0;
+    if (rst) begin
+      advance <= 1'b0;
+      pass_init <= 1'b0;
+      queue_restart <= 1'b0;
+      a_pop <= '0;
+      b_pop <= '0;
     end else begin
-      compared_all <= &compared_next;
+      advance <= advance_next;
+      pass_init <= advance_next && last_unit_next && pass != 3'(PASSES - 1);
+      queue_restart <= start;
+      for (int i = 0; i < W; i++) begin
+        a_pop[i] <= advance_next && !a_after_b_next[i];
+        b_pop[W-1-i] <= advance_next && a_after_b_next[i];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (pass_init == (init && !start));
+    end
+  end
+
+  // pass sequence
   assign last_unit = units == 6'(UNITS - 1);
   assign pass_end = advance && last_unit;
   assign init = start || (pass_end && pass != 3'(PASSES - 1));
@@ -205,11 +235,10 @@ module market_pag_merger #(
       .clk             (clk),
       .rst             (rst),
       .test_enable     (test_enable),
-      .init            (init),
-      .pass            (pass),
+      .init            (queue_init),
+      .restart         (queue_restart),
       .source          (source),
       .rows            (rows),
-      .check           (pass != 3'd0),
       .written         (written[~pass[0]]),
       .request         (a_request[i]),
       .request_high    (a_high[i]),
@@ -237,11 +266,10 @@ module market_pag_merger #(
       .clk             (clk),
       .rst             (rst),
       .test_enable     (test_enable),
-      .init            (init),
-      .pass            (pass),
+      .init            (queue_init),
+      .restart         (queue_restart),
       .source          (source),
       .rows            (rows),
-      .check           (pass != 3'd0),
       .written         (written[~pass[0]]),
       .request         (b_request[i]),
       .request_high    (b_high[i]),
@@ -326,21 +354,23 @@ module market_pag_merger #(
     end
 
     // A result is kept only when the registers that it compared become the heads.
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (advance) begin
-        a_after_b[i] <= take_a ? next_after_a : next_after_b;
+        a_after_b_next[i] = take_a ? next_after_a : next_after_b;
       end else if (!a_head_valid[i]) begin
-        a_after_b[i] <= after_a_source;
+        a_after_b_next[i] = after_a_source;
       end else if (!b_head_valid[W-1-i]) begin
-        a_after_b[i] <= after_b_source;
+        a_after_b_next[i] = after_b_source;
       end else begin
-        a_after_b[i] <= now_after;
+        a_after_b_next[i] = now_after;
       end
     end
 
+    always_ff @(posedge clk) begin
+      a_after_b[i] <= a_after_b_next[i];
+    end
+
     assign take_a = !a_after_b[i];
-    assign a_pop[i] = advance && take_a;
-    assign b_pop[W-1-i] = advance && !take_a;
     assign chosen_next[64*i +: 64] = take_a ? a_head[i][63:0] : b_head[W-1-i][63:0];
 
     // grants and refill, from bank i at W = 8 and banks i and i + 4 at W = 4

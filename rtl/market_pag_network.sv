@@ -49,7 +49,7 @@ module market_pag_network #(
 
   // schedule
   logic       reserved;
-  logic       hold;
+  logic       hold_next;
   logic       fill_write;
   logic [6:0] fill_address;
   logic       merge_start;
@@ -126,7 +126,7 @@ module market_pag_network #(
     .clk            (clk),
     .rst            (rst),
     .reserved       (reserved),
-    .hold           (hold),
+    .hold_next      (hold_next),
     .tile_open      (tile_open),
     .row_busy       (sorter_busy),
     .row_valid      (row_valid),
@@ -158,7 +158,7 @@ module market_pag_network #(
     .rst           (rst),
     .test_enable   (test_enable),
     .reserved      (reserved),
-    .hold          (hold),
+    .hold_next     (hold_next),
     .start         (merge_start),
     .start_source  (merge_source),
     .start_target  (merge_target),

@@ -16,13 +16,14 @@ module market_pag_partial_merger #(
   output logic [META-1:0] out_meta
 );
 
-  // One rank per stage. The last rank feeds the bank write register.
+  // One rank per stage, and the last rank registered as well, since the
+  // bank write register selects between it and the fill row.
   localparam int RANKS = (W == 8) ? 3 : 2;
 
   logic [W*64-1:0]  stage_in [RANKS];
   logic [W*64-1:0]  stage_out [RANKS];
-  logic [META-1:0]  stage_meta [RANKS];
-  logic [RANKS-1:0] stage_valid;
+  logic [META-1:0]  stage_meta [RANKS+1];
+  logic [RANKS:0]   stage_valid;
 
   assign stage_in[0] = in_words;
   assign stage_meta[0] = in_meta;
@@ -55,34 +56,40 @@ module market_pag_partial_merger #(
     end
 
     // stage register
+    logic  stage_clk;
+
+    market_pag_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[r]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
     if (r < RANKS - 1) begin : g_register
-      logic  stage_clk;
-
-      market_pag_clock_gate u_stage_gate (
-        .clk         (clk),
-        .enable      (stage_valid[r]),
-        .test_enable (test_enable),
-        .gated_clk   (stage_clk)
-      );
-
       always_ff @(posedge stage_clk) begin
         stage_in[r + 1] <= stage_out[r];
-        stage_meta[r + 1] <= stage_meta[r];
       end
+    end else begin : g_output
+      always_ff @(posedge stage_clk) begin
+        out_words <= stage_out[r];
+      end
+    end
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          stage_valid[r + 1] <= 1'b0;
-        end else begin
-          stage_valid[r + 1] <= stage_valid[r];
-        end
+    always_ff @(posedge stage_clk) begin
+      stage_meta[r + 1] <= stage_meta[r];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid[r + 1] <= 1'b0;
+      end else begin
+        stage_valid[r + 1] <= stage_valid[r];
       end
     end
   end
 
-  assign busy = |stage_valid[RANKS-1:1];
-  assign out_valid = stage_valid[RANKS-1];
-  assign out_words = stage_out[RANKS-1];
-  assign out_meta = stage_meta[RANKS-1];
+  assign busy = |stage_valid[RANKS:1];
+  assign out_valid = stage_valid[RANKS];
+  assign out_meta = stage_meta[RANKS];
 
 endmodule

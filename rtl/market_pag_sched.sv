@@ -8,7 +8,7 @@ module market_pag_sched #(
 
   // bank schedule
   output logic       reserved,
-  output logic       hold,
+  output logic       hold_next,
 
   // fill
   input  logic       tile_open,
@@ -39,9 +39,9 @@ module market_pag_sched #(
   output logic [2:0] reduce_shift
 );
 
-  // The merger's row reaches the write register log2(W) + 1 cycles after
+  // The merger's row reaches the write register log2(W) + 2 cycles after
   // its choice, so the loop holds that many cycles ahead of the fill's write.
-  localparam logic [2:0] HOLD_PHASE = (W == 8) ? 3'd5 : 3'd6;
+  localparam logic [2:0] HOLD_PHASE = (W == 8) ? 3'd4 : 3'd5;
 
   logic [2:0]  phase;
   logic [3:0]  free;
@@ -80,17 +80,18 @@ module market_pag_sched #(
   endfunction
 
   // phase of the eight-cycle schedule
-  // Decode the reserved and hold cycles a cycle early, since the merge loop
-  // and the bank grants take them late in the cycle.
+  // Decode the reserved cycle a cycle early and the hold two cycles early,
+  // since the bank grants take the first late in the cycle and the merger
+  // registers its advance from the second.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 3'd0;
       reserved <= 1'b1;
-      hold <= 1'b0;
+      hold_next <= 1'b0;
     end else begin
       phase <= phase + 3'd1;
       reserved <= phase == 3'd7;
-      hold <= phase + 3'd1 == HOLD_PHASE;
+      hold_next <= phase + 3'd2 == HOLD_PHASE;
     end
   end
 

@@ -42,7 +42,8 @@ module market_pag_sorter #(
   logic         row_enable;
   logic         row_clk;
   logic [511:0] held;
-  logic [3:0]   swap;
+  logic [3:0]   swap_low;
+  logic [3:0]   swap_high;
 
   // index bits 0 and 2 swap after steps 2 and 4, bits 0 and 1 after the others
   function automatic bit far_after(input int s);
@@ -91,40 +92,57 @@ module market_pag_sorter #(
   end
 
   // compare-exchange units
+  // Each unit compares both ways round, one result for the slots that keep
+  // its low word and one for those that keep its high word, which halves
+  // the load on each result. Equal words may swap in either, which leaves
+  // the row unchanged.
   for (genvar c = 0; c < 4; c++) begin : g_unit
-    logic  greater;
+    logic  low_greater;
+    logic  high_greater;
 
     market_pag_compare #(
       .WIDTH (64)
-    ) u_compare (
+    ) u_compare_low (
       .a         (word[2*c]),
       .b         (word[2*c+1]),
-      .a_greater (greater)
+      .a_greater (low_greater)
     );
 
-    // Equal words may swap in a descending pair, which leaves the row unchanged.
-    assign swap[c] = greater ^ descending[c];
+    market_pag_compare #(
+      .WIDTH (64)
+    ) u_compare_high (
+      .a         (word[2*c+1]),
+      .b         (word[2*c]),
+      .a_greater (high_greater)
+    );
+
+    assign swap_low[c] = low_greater ^ descending[c];
+    assign swap_high[c] = !high_greater ^ descending[c];
   end
 
-  // Each slot takes its word through the index bit swap first, so the late
-  // compare result drives only the last mux. The row is loaded only while
-  // the sorter is idle, so a flop selects the load and the late load strobe
-  // drives nothing but the row clock gate. The select flop, loading, is the
-  // inverse of sorting and kept apart from it, so that its 512 loads do not
-  // slow the handshake.
+  // Each slot takes its word through the index bit swap and the load select
+  // first, so the late compare result drives only the last mux. The row is
+  // loaded only while the sorter is idle, so a flop selects the load and the
+  // late load strobe drives nothing but the row clock gate. The select flop,
+  // loading, is the inverse of sorting and kept apart from it, so that its
+  // 512 loads do not slow the handshake.
   for (genvar p = 0; p < 8; p++) begin : g_slot
     localparam int NEAR = (p & 4) | ((p & 1) << 1) | ((p >> 1) & 1);
     localparam int FAR = (p & 2) | ((p & 1) << 2) | ((p >> 2) & 1);
     logic [63:0] keep_word;
     logic [63:0] swap_word;
-    logic [63:0] step_word;
+    logic [63:0] base_word;
+    logic        near_swap;
+    logic        far_swap;
     logic        take_swap;
 
     assign keep_word = swap_far ? word[FAR] : word[NEAR];
     assign swap_word = swap_far ? word[FAR ^ 1] : word[NEAR ^ 1];
-    assign take_swap = swap_far ? swap[FAR / 2] : swap[NEAR / 2];
-    assign step_word = take_swap ? swap_word : keep_word;
-    assign next_row[64*p +: 64] = loading ? load_row[64*p +: 64] : step_word;
+    assign base_word = loading ? load_row[64*p +: 64] : keep_word;
+    assign near_swap = (NEAR % 2 == 0) ? swap_low[NEAR / 2] : swap_high[NEAR / 2];
+    assign far_swap = (FAR % 2 == 0) ? swap_low[FAR / 2] : swap_high[FAR / 2];
+    assign take_swap = !loading && (swap_far ? far_swap : near_swap);
+    assign next_row[64*p +: 64] = take_swap ? swap_word : base_word;
   end
 
   // sorted row in word order
