@@ -1,0 +1,95 @@
+# Market-PAG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+export FLOW_HOME FLOW_BUILD
+
+# RTL from design.json's file list, else every file in rtl/
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+export RTL_FILES
+ifdef W
+export W
+endif
+
+OPENROAD := openroad -no_init -no_splash -exit
+PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Check|Error|ERROR|\[ERROR)' || true; }
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
+all: place
+
+# Write a stage's key, a hash of its inputs' content, and touch it only when
+# the hash changes, so that a stage reruns on new content and never on dates.
+define input_key
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Run one stage, keeping its log and printing its progress and run time
+define run_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | $(PROGRESS) || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
+endef
+
+# Synthesis
+synth: $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/1_synth.key: FORCE
+	$(call input_key,flow/synth.tcl $(RTL_FILES),$(RTL_FILES) W=$(W) $(FLOW_HOME))
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.key
+	$(call run_stage,1_synth,yosys -q -c flow/synth.tcl)
+
+# Floorplan, macros, pins and taps
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/2_floorplan.key: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call input_key,flow/floorplan.tcl flow/settings.tcl flow/liberty.tcl $<,$(FLOW_HOME))
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.key
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+pdn: $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/3_pdn.key: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call input_key,flow/pdn.tcl flow/settings.tcl $<,$(FLOW_HOME))
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.key
+	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Scan swap, placement, scan stitching and electrical repair
+place: $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/4_place.key: $(FLOW_BUILD)/3_pdn.odb FORCE
+	$(call input_key,flow/place.tcl flow/scan.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.key
+	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+ci-flow: place check-floorplan
+
+# Testbench at W = 8 and W = 4, outside sign-off
+bench:
+	tb/run.sh w8
+
+test-w4:
+	tb/run.sh w4
+
+# Sign-off's function checks on the sources
+signoff-bench:
+	signoff run signoff/market_pag.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Sign-off's early checks on the placed database
+signoff-early: $(FLOW_BUILD)/4_place.odb
+	signoff run signoff/market_pag.toml --early $(FLOW_BUILD)/4_place.odb
+
+# What CI runs
+ci: signoff-bench ci-flow signoff-early
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:

@@ -1,0 +1,43 @@
+# Constraint checks and timing reports
+
+# Read an SDC and fail on any warning, such as a name that matches nothing
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if {$failed} {
+    error "reading $file failed: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $output]
+  if {[llength $warnings] > 0} {
+    error "$file: [lindex $warnings 0]"
+  }
+  set ::constraints_file $file
+}
+
+# Fail on an unconstrained endpoint, a port without delays, an unclocked register or a loop
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+  puts "Timing: constraints from $::constraints_file cover every endpoint"
+}
+
+# Write setup at the slow corner and hold at the fast corner
+proc report_timing_summary {stage} {
+  set file $::build/reports/${stage}_timing.txt
+  set wns [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set summary [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" \
+    $stage $wns $tns $hold]
+  sta::redirect_file_begin $file
+  sta::report_line $summary
+  report_checks -path_delay max -scenes slow -group_path_count 20 \
+    -fields {slew capacitance input_pin fanout} -digits 1
+  report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1
+  sta::redirect_file_end
+  puts "Timing: $summary"
+  puts "Timing: 20 worst paths at each corner in $file"
+}
