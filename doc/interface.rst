@@ -30,7 +30,7 @@ port               dir    edge   function
 ``cam_npu_out``    out    south  pass-through bus out, bit i below input bit i
 ``scan_en``        in     west   scan shift enable; 0 in functional operation
 ``scan_in``        in     west   16 scan chain inputs
-``scan_out``       out    east   16 scan chain outputs
+``scan_out``       out    east   16 scan chain outputs, low while ``scan_en`` is low
 =================  =====  =====  ===============================================
 
 Both streams follow AXI4-Stream: a beat transfers at a rising edge of

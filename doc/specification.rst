@@ -370,9 +370,12 @@ Scan
 
 Every flip-flop is on one of 16 scan chains, stitched by location after
 placement. The kit's scan flip-flop has only an inverted output, so chains
-invert. In ``shift`` mode ``scan_en`` is 1 by case analysis and ``clk`` runs
-at 10 ns; in ``func`` mode ``scan_en`` is 0. No multicycle or false path is
-used.
+invert. Each chain enters from ``scan_in[i]`` on the west edge and leaves on
+``scan_out[i]`` on the east edge through an AND gate with ``scan_en`` at each
+end, so that in ``func`` mode both ports are constant and their 2 ns budgets
+never meet the 1 ns functional paths. In ``shift`` mode ``scan_en`` is 1 by
+case analysis and ``clk`` runs at 10 ns; in ``func`` mode ``scan_en`` is 0.
+No multicycle or false path is used.
 
 Port budgets
 ------------

@@ -27,9 +27,15 @@ unset_dont_touch $scan_enable_net
 stitch_scan_chains $scan_chains
 check_constraints
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+global_connect
+
+# Repair setup with SLVT allowed, then legalize
+# The margin covers part of what the clock tree and routing take later.
+unset_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 global_connect
 detailed_placement
 optimize_mirroring
