@@ -33,7 +33,8 @@ repair_design
 global_connect
 
 # Repair setup with SLVT allowed, then legalize
-# The margin covers part of what the clock tree and routing take later.
+# A margin above zero made every endpoint a violator and the repair ran for
+# over ten minutes, against under one minute without it.
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 global_connect

@@ -19,4 +19,4 @@ set supply_layer M9
 # Placement and scan
 set scan_chains 16
 set place_density 0.60
-set setup_margin 20
+set setup_margin 0

@@ -20,6 +20,7 @@ database, followed by ``detailed_placement``::
    after detailed placement: WNS -6.5 ps, TNS -0.27 ns
    cells 72817, of which SLVT 596 (0.8%)
 
-Repair took 53 s. It was made part of the placement stage, with a setup
-margin of 20 ps, and the interpolator was given one more pipeline stage so
+Repair took 53 s. It was made part of the placement stage without a setup
+margin: with a margin of 20 ps every endpoint counted as violating, and the
+repair was stopped after ten minutes. In addition the interpolator was given one more pipeline stage so
 that the repair does not have to carry a stage that is too deep.
