@@ -500,6 +500,13 @@ module market_pag_bench #(
     return model_t::point_record(x, y, z, intensity) | (64'($urandom_range(255)) << 56);
   endfunction
 
+  // Make the record whose sort word at edge 64 holds fields in bits 62 to 3
+  function automatic logic [63:0] field_record(logic [59:0] fields);
+    return record((int'(fields[39:30]) - 512) * 64 + int'(fields[5:0]),
+                  (int'(fields[49:40]) - 512) * 64 + int'(fields[11:6]),
+                  (int'(fields[59:50]) - 512) * 64 + int'(fields[17:12]), 255 - int'(fields[25:18]));
+  endfunction
+
   function automatic void write_channel(int channel, pose_t start_pose, pose_t end_pose, int reciprocal, real scale);
     push_config(8'(4*channel), model_t::pose_word(clamp16(16384.0 * scale * start_pose.q[0]),
                                                   clamp16(16384.0 * scale * start_pose.q[1]),
@@ -1415,6 +1422,196 @@ module market_pag_bench #(
     push_flush();
     drain();
     expect_stimulus("mask FFFF", count_expected(first_voxel, "mask", 16'hFFFF));
+
+    // Walk each key field through codes 0, 1, 3, 7 and on, so that every
+    // pair of neighboring voxels in the sorted tile differs in one key bit
+    phase("neighboring voxels one key bit apart, on each axis at every edge");
+    for (int shift = 2; shift <= 6; shift++) begin
+      int width;
+      int fixed[3];
+      int coord[3];
+      int code;
+      width = 16 - shift;
+      push_config(EDGE_ADDR, 64'(1) << shift);
+      for (int axis = 0; axis < 3; axis++) begin
+        records.delete();
+        for (int a = 0; a < 3; a++)
+          fixed[a] = $urandom_range((1 << width) - 1);
+        for (int ones = 0; ones <= width; ones++) begin
+          for (int a = 0; a < 3; a++) begin
+            code = (a == axis) ? (1 << ones) - 1 : fixed[a];
+            coord[a] = (code - (1 << (width - 1))) * (1 << shift) + $urandom_range((1 << shift) - 1);
+          end
+          records.push_back(record(coord[0], coord[1], coord[2], $urandom_range(255)));
+        end
+        records.shuffle();
+        push_header($urandom_range(15), $urandom_range(SWEEP_UNITS), 1);
+        push_records(records);
+      end
+    end
+    push_flush();
+    drain(100);
+
+    // Meet two words equal above one bit in one lane at the start of a merge
+    // of two rows. Each slot of 16 records is row A and row B of a first-pass
+    // merge, where lane L compares word L of row A with word 7 - L of row B.
+    // The smaller of the two is its voxel's first word, so a wrong choice shows
+    // in the representative or in the voxel order. Kinds 0 and 1 differ at the
+    // bit (A above, A below), with the bits below it ordered the other way;
+    // kinds 2 to 5 hold it at 0 or 1 in both and decide below it, with A below
+    // in kinds 2 and 3 and above in kinds 4 and 5.
+    phase("merge choices on each bit of the sort word in each lane, edge 64");
+    push_config(EDGE_ADDR, 64'd64);
+    begin
+      int choices[$];
+      bit used[logic [29:0]];
+      logic [63:0] words[$];
+      int ages[$];
+      int tile_age;
+      int bit_index;
+      int kind;
+      int lane;
+      logic [29:0] low_mask;
+      logic [29:0] lower;
+      logic [29:0] key;
+      logic [29:0] key_a;
+      logic [29:0] key_b;
+      logic [29:0] fields_a;
+      logic [29:0] fields_b;
+      logic [59:0] word_a;
+      logic [59:0] word_b;
+      logic [59:0] smaller;
+      logic [59:0] larger;
+      logic [29:0] small_key;
+      bit good;
+      int tiles;
+      int first_count;
+
+      tiles = 0;
+      for (int round = 0; round < 2; round++)
+        for (int f = 0; f < 60; f++)
+          for (int k = 0; k < 6; k++)
+            if (f > 0 || k < 2)
+              for (int l = 0; l < 8; l++)
+                choices.push_back(4096 * round + 64 * f + 8 * k + l);
+      choices.shuffle();
+      $display("merge choices: %0d cases", choices.size());
+
+      while (choices.size() > 0) begin
+        tiles++;
+        tile_age = $urandom_range(15);
+        used.delete();
+        words.delete();
+        ages.delete();
+        for (int slot = 0; slot < 16 && choices.size() > 0; slot++) begin
+          // Draw the two words and a smaller voxel just ahead of them
+          // The voxels of a slot take consecutive keys, so that the slot stays a
+          // block of two whole rows in every pass and a word put in the wrong row
+          // is never sorted back by the output merger. A case whose keys are
+          // taken in this tile waits for a later one. Each case comes twice,
+          // once where its lane took run A in the cycle before and once where it
+          // took run B, since the loop may compare ahead from either state.
+          good = 0;
+          for (int attempt = 0; attempt < 2 * choices.size() && !good; attempt++) begin
+            bit_index = (choices[0] % 4096) / 64;
+            kind = (choices[0] / 8) % 8;
+            lane = choices[0] % 8;
+            if (attempt < choices.size() && slot > 0 && (lane >= first_count) != (choices[0] < 4096)) begin
+              choices.push_back(choices.pop_front());
+              continue;
+            end
+            for (int draw = 0; draw < 20 && !good; draw++) begin
+              key = 30'($urandom);
+              fields_a = 30'($urandom);
+              fields_b = 30'($urandom);
+              if (bit_index < 30) begin
+                low_mask = (30'd1 << bit_index) - 30'd1;
+                fields_b = (fields_a & ~low_mask) | (fields_b & low_mask);
+                if (kind < 2 && (kind == 0) == ((fields_a & low_mask) > (fields_b & low_mask))) begin
+                  lower = fields_a & low_mask;
+                  fields_a = (fields_a & ~low_mask) | (fields_b & low_mask);
+                  fields_b = (fields_b & ~low_mask) | lower;
+                end
+                fields_a[bit_index] = (kind == 0 || kind == 3 || kind == 5);
+                fields_b[bit_index] = (kind == 1 || kind == 3 || kind == 5);
+                key_a = key;
+                key_b = key;
+              end else if (kind < 2) begin
+                low_mask = (30'd1 << (bit_index - 30)) - 30'd1;
+                key_a = (key & ~low_mask & ~(30'd1 << (bit_index - 30))) | low_mask;
+                key_b = key_a + 30'd1;
+                if (kind == 0) begin
+                  key_b = key_a;
+                  key_a = key_a + 30'd1;
+                end
+              end else begin
+                key[bit_index - 30] = (kind == 3 || kind == 5);
+                key_a = key;
+                key_b = key;
+              end
+              if (bit_index < 26 || bit_index > 29) begin
+                fields_a[29:26] = 4'(tile_age);
+                fields_b[29:26] = 4'(tile_age);
+              end
+              word_a = {key_a, fields_a};
+              word_b = {key_b, fields_b};
+              smaller = (word_a < word_b) ? word_a : word_b;
+              larger = (word_a < word_b) ? word_b : word_a;
+              small_key = smaller[59:30] - 30'd1;
+              good = word_a != word_b && smaller[59:30] != 0 && (kind < 2 || (kind < 4) == (word_a < word_b))
+                     && !used.exists(key_a) && !used.exists(key_b) && !used.exists(small_key);
+            end
+            if (!good)
+              choices.push_back(choices.pop_front());
+          end
+          if (!good)
+            break;
+          void'(choices.pop_front());
+          first_count = (word_a < word_b) ? lane + 1 : lane;
+          used[key_a] = 1;
+          used[key_b] = 1;
+          used[small_key] = 1;
+
+          // Fill row A and row B, grouping each row by sweep age
+          for (int row = 0; row < 2; row++) begin
+            logic [59:0] entry[8];
+            for (int i = 0; i < 8; i++) begin
+              if (i < ((row == 0) ? lane : 7 - lane))
+                entry[i] = {small_key, 4'(tile_age), 26'($urandom)};
+              else if (i == ((row == 0) ? lane : 7 - lane))
+                entry[i] = (row == 0) ? word_a : word_b;
+              else
+                entry[i] = larger;
+            end
+            for (int age = 0; age < 16; age++)
+              for (int i = 0; i < 8; i++)
+                if (entry[i][29:26] == 4'(age)) begin
+                  words.push_back(field_record(entry[i]));
+                  ages.push_back(age);
+                end
+          end
+        end
+
+        // Send the tile as columns of one sweep age
+        begin
+          logic [63:0] column[$];
+          bit close;
+          close = 1;
+          for (int r = 0; r < words.size(); r++) begin
+            column.push_back(words[r]);
+            if (r == words.size() - 1 || ages[r + 1] != ages[r]) begin
+              push_header(ages[r], $urandom_range(SWEEP_UNITS), close);
+              push_records(column);
+              column.delete();
+              close = 0;
+            end
+          end
+        end
+      end
+      $display("merge choices: sent in %0d tiles", tiles);
+    end
+    push_flush();
+    drain(100);
   endtask
 
   task automatic test_stall();
