@@ -32,9 +32,11 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# Repair setup with SLVT allowed, then legalize
-# A margin above zero made every endpoint a violator and the repair ran for
-# over ten minutes, against under one minute without it.
+# Legalize, repair setup with SLVT allowed, and legalize again
+# Repair on the legal placement took under a minute; on the global
+# placement it made no progress in fifteen minutes.
+detailed_placement
+estimate_parasitics -placement
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 global_connect
