@@ -18,7 +18,7 @@ endif
 OPENROAD := openroad -no_init -no_splash -exit
 PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Check|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
+.PHONY: all synth floorplan pdn place repair ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
 all: place
 
 # Write a stage's key, a hash of its inputs' content, and touch it only when
@@ -64,6 +64,15 @@ $(FLOW_BUILD)/4_place.key: $(FLOW_BUILD)/3_pdn.odb FORCE
 	$(call input_key,flow/place.tcl flow/scan.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.key
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# Setup repair with SLVT allowed, in a session of its own
+# In the placement session the same repair made no progress in fifteen
+# minutes; read back from the database it took under one.
+repair: $(FLOW_BUILD)/4_repair.odb
+$(FLOW_BUILD)/4_repair.key: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call input_key,flow/repair.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/4_repair.key
+	$(call run_stage,4_repair,$(OPENROAD) flow/repair.tcl)
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb

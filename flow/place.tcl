@@ -32,14 +32,7 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# Legalize, repair setup with SLVT allowed, and legalize again
-# Repair on the legal placement took under a minute; on the global
-# placement it made no progress in fifteen minutes.
-detailed_placement
-estimate_parasitics -placement
-unset_dont_use {*_ASAP7_75t_SL}
-repair_timing -setup -setup_margin $setup_margin -max_utilization 70
-global_connect
+# Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose

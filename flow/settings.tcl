@@ -19,4 +19,6 @@ set supply_layer M9
 # Placement and scan
 set scan_chains 16
 set place_density 0.60
+
+# Setup repair
 set setup_margin 0

@@ -1,0 +1,37 @@
+# Setup repair of the placed design
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $build/4_place.odb
+source [file join [file dirname [info script]] liberty.tcl]
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+
+# Allow SLVT in repair only, keep the platform's cells out of use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Repair setup, then legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Report timing and the SLVT share
+estimate_parasitics -placement
+report_timing_summary repair
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+puts [format "Timing: %d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+write_db $build/4_repair.odb
