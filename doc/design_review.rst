@@ -128,7 +128,8 @@ Cases of the second reading
      - serious for W = 4
      - The specification requires passes to overlap at W = 4. This design
        is built at W = 8, and the W = 4 rate is not a target of it.
-     - not measured at W = 4; the W = 4 build is tested for function only
+     - open: the W = 4 build passes every testbench run for function, and its
+       workload run measures 0.52 points per cycle, under 0.571
    * - C4
      - The header's close flag could close the tile before or after that
        column's points, and the model and RTL could share either reading.
