@@ -261,7 +261,7 @@ module interp_tb;
   longint two_finished_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst && |u_interp.phase[14:0] && |u_interp.phase[21:15])
+    if (!rst && |u_interp.phase[14:0] && |u_interp.phase[22:15])
       overlap_cycles++;
     if (!rst && u_interp.pose_valid && u_interp.finished_valid)
       two_finished_cycles++;
