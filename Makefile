@@ -16,9 +16,9 @@ export W
 endif
 
 OPENROAD := openroad -no_init -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Check|Error|ERROR|\[ERROR)' || true; }
+PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Stream|Check|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan pdn place repair ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
+.PHONY: all synth floorplan pdn place repair cts groute route final gds signoff ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
 all: place
 
 # Write a stage's key, a hash of its inputs' content, and touch it only when
@@ -74,6 +74,41 @@ $(FLOW_BUILD)/4_repair.key: $(FLOW_BUILD)/4_place.odb FORCE
 $(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/4_repair.key
 	$(call run_stage,4_repair,$(OPENROAD) flow/repair.tcl)
 
+# Clock tree, with hold and setup repair
+cts: $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/5_cts.key: $(FLOW_BUILD)/4_repair.odb FORCE
+	$(call input_key,flow/cts.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.key
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+
+# Global routing, with repair on its parasitics
+groute: $(FLOW_BUILD)/5_groute.odb
+$(FLOW_BUILD)/5_groute.key: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call input_key,flow/groute.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.key
+	$(call run_stage,5_groute,$(OPENROAD) flow/groute.tcl)
+
+# Detailed routing and fill
+route: $(FLOW_BUILD)/6_route.odb
+$(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_groute.odb FORCE
+	$(call input_key,flow/droute.tcl flow/fill.tcl flow/settings.tcl $<,$(FLOW_HOME))
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
+	$(call run_stage,6_route,$(OPENROAD) flow/droute.tcl)
+
+# Final database, netlist, DEF and reports
+final: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call input_key,flow/final.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
+	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+
+# GDS from the final database, with the kit's cell layouts merged in
+gds: $(FLOW_BUILD)/6_final.gds
+$(FLOW_BUILD)/6_gds.key: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call input_key,flow/gds.tcl flow/settings.tcl $<,$(FLOW_HOME))
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.key
+	$(call run_stage,6_gds,$(OPENROAD) flow/gds.tcl)
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
@@ -98,7 +133,14 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 # What CI runs
 ci: signoff-bench ci-flow signoff-early
 
+# Every stage to GDS, the project's own checks, and the whole sign-off run
+signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds checks
+	signoff run signoff/market_pag.toml
+
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# The project's own checks beside sign-off
+include scripts/checks.mk
 
 FORCE:

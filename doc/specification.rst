@@ -340,7 +340,9 @@ and releases one cycle after the last of them; it forces ``pt_tready`` and
 * from edge ``k`` on, ``pt_tready`` and ``vx_tvalid`` are low, so no
   transfer completes at edge ``k+1`` or later;
 * at edge ``k+3`` every flip-flop with a reset takes its reset value, and
-  clock gates are enabled during reset so that gated flip-flops see it.
+  clock gates are enabled during reset so that gated flip-flops see it;
+  ``vx_tlast`` and ``vx_tuser`` are then 0 until the first beat is loaded,
+  so that no control output is unknown after reset.
 
 If ``rst_n`` is high again from edge ``j`` on, the units leave reset at edge
 ``j+3`` and the ports one cycle later, so the first transfer can complete at

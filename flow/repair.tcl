@@ -20,18 +20,6 @@ check_placement -verbose
 # Report timing and the SLVT share
 estimate_parasitics -placement
 report_timing_summary repair
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master]} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL $master]} {
-    incr slvt
-  }
-}
-puts [format "Timing: %d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_vt_share
 
 write_db $build/4_repair.odb

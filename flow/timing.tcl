@@ -41,3 +41,45 @@ proc report_timing_summary {stage} {
   puts "Timing: $summary"
   puts "Timing: 20 worst paths at each corner in $file"
 }
+
+# Print the share of SLVT cells, taps and fill aside
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || [string match FILL* $master] || [string match DECAP* $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  puts [format "Timing: %d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# Print the clock latency at register clock pins, by corner
+# Latencies are midway between early and late, as the port budgets count them.
+proc report_clock_summary {stage} {
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies clk]} {
+    error "no register is clocked by clk"
+  }
+  set by_corner {}
+  dict for {pin corners} [dict get $latencies clk] {
+    dict for {corner seconds} $corners {
+      dict lappend by_corner $corner $seconds
+    }
+  }
+  dict for {corner values} $by_corner {
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $sorted {
+      set sum [expr {$sum + $value}]
+    }
+    puts [format "Clock: %s %s: %d sinks, latency min %.1f mean %.1f max %.1f ps" $stage $corner \
+      [llength $sorted] [expr {[lindex $sorted 0] * 1e12}] [expr {$sum / [llength $sorted] * 1e12}] \
+      [expr {[lindex $sorted end] * 1e12}]]
+  }
+}

@@ -141,12 +141,23 @@ module market_pag_stream_out (
   // an inverted output; the pins are then driven by the flip-flops alone.
   always_ff @(posedge clk) begin
     if (main_load) begin
-      if (skid_valid) begin
+      if (skid_valid)
         main_data_inverted <= ~skid_data;
+      else
+        main_data_inverted <= ~source_data;
+    end
+  end
+
+  // Reset the port's control bits so that vx_tlast and vx_tuser are known
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_user_inverted <= 1'b1;
+      main_last_inverted <= 1'b1;
+    end else if (main_load) begin
+      if (skid_valid) begin
         main_user_inverted <= ~skid_user;
         main_last_inverted <= ~skid_last;
       end else begin
-        main_data_inverted <= ~source_data;
         main_user_inverted <= ~source_user;
         main_last_inverted <= ~source_last;
       end

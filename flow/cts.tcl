@@ -1,0 +1,115 @@
+# Clock tree of market_pag
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $build/4_repair.odb
+source [file join [file dirname [info script]] liberty.tcl]
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+
+# Estimate clock wires on M5
+# The platform's clock estimate (51 ohm/um) is nearly three times M5's, which
+# makes the builder insert far more levels than the routed tree needs.
+set_wire_rc -clock -layer M5
+
+set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Take the macros' clock pins off the net
+# The builder would give the nine SRAMs a tree of their own with a latency
+# far from the registers'. They are hung on the register tree afterwards.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock: [llength $macro_clock_pins] macro clock pins taken off clk"
+
+# Build the tree
+# Dummy loads are left out: the builder finds no master for its own dummy
+# inverter in this database (CTS-0118).
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
+  -repair_clock_nets \
+  -dont_use_dummy_load \
+  -apply_ndr none
+
+# Hang each macro clock pin on the nearest leaf of the register tree
+# Only leaves that drive register clock pins alone are taken, so the macro
+# sees the latency of the registers around it and not that of a clock gate.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "the clock tree has no leaf that drives registers alone"
+}
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "Clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+check_placement -verbose
+
+# Read the constraints again with the built tree
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+report_clock_summary cts
+write_db $build/5_cts_tree.odb
+
+# Repair hold at the fast corner and setup at the slow one
+# SLVT is allowed here, as in placement's repair stage.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary cts
+report_vt_share
+
+write_db $build/5_cts.odb

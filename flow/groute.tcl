@@ -1,0 +1,40 @@
+# Global routing of market_pag
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $build/5_cts.odb
+source [file join [file dirname [info script]] liberty.tcl]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+
+# Route signals on M2 to M7 and the clock on M4 to M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+
+# Route globally
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+
+# Repair with global-route parasitics
+# Setup at the slow corner and hold at the fast one, then reroute the
+# nets that legalization moved.
+estimate_parasitics -global_routing
+report_timing_summary groute_before_repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+global_connect
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+report_clock_summary groute
+report_vt_share
+
+write_db $build/5_groute.odb

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Four-state simulation of the control outputs after reset
+set -uo pipefail
+
+out=${1:-build/checks/reset}
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+fail() {
+  echo "RESET OUTPUTS FAIL: $*"
+  exit 1
+}
+
+# Take the RTL from design.json unless the caller names it
+if [ -z "${RTL_FILES:-}" ]; then
+  RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    || fail "cannot read the file list of design.json"
+fi
+models="sram/fakeregfile_128x64.v sram/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_R.v"
+for tool in yosys iverilog vvp; do
+  command -v "$tool" > /dev/null || fail "no $tool"
+done
+for file in $RTL_FILES $models; do
+  [ -f "$file" ] || fail "no file $file"
+done
+mkdir -p "$out"
+rm -f "$out"/market_pag_rtl.v "$out"/reset_outputs.vvp "$out"/*.log
+
+# Elaborate the RTL into plain Verilog
+# Icarus cannot parse some of the RTL's SystemVerilog, so the project's
+# front end elaborates it, and proc turns each process into registers and
+# multiplexers without optimizing. Flip-flops keep their unknown start state.
+echo "Reset: elaborating $(echo $RTL_FILES | wc -w) RTL files"
+yosys -q -l "$out/elaborate.log" -p "
+  read_slang --top market_pag --ignore-assertions \
+    --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeregfile_64x64 \
+    --blackboxed-module ICGx1_ASAP7_75t_R $RTL_FILES $models
+  hierarchy -check -top market_pag
+  proc
+  opt_clean
+  write_verilog -noattr $out/market_pag_rtl.v" > /dev/null 2>&1 \
+  || fail "elaboration failed (see $out/elaborate.log)"
+
+# Compile with the memory and clock gate models
+echo "Reset: compiling with Icarus"
+if ! iverilog -g2012 -s reset_outputs_tb -o "$out/reset_outputs.vvp" \
+    scripts/reset_outputs_tb.sv "$out/market_pag_rtl.v" $models > "$out/compile.log" 2>&1; then
+  head -20 "$out/compile.log"
+  fail "compile failed (see $out/compile.log)"
+fi
+
+# Simulate, with a time limit
+timeout 300 stdbuf -oL vvp -n "$out/reset_outputs.vvp" 2>&1 | tee "$out/simulation.log" | grep --line-buffered -v '\$finish called'
+status=${PIPESTATUS[0]}
+[ "$status" -eq 0 ] || fail "simulation exited with $status"
+grep -q '^RESET OUTPUTS PASS$' "$out/simulation.log" || fail "see $out/simulation.log"
