@@ -73,6 +73,7 @@ module market_pag_bench #(
   int     errors = 0;
   longint last_progress = 0;
   bit     finished = 0;
+  bit     clock_started = 0;
 
   // point stream driver
   beat_t  in_queue[$];
@@ -189,8 +190,13 @@ module market_pag_bench #(
   // pt_tready and vx_tvalid come from flops, the transfers of the coming
   // rising edge are known here and are taken into the model at once.
 
+  // Skip a falling edge at time 0, which a clock that starts high gives
+  // before any rising edge has applied the reset
+  always @(posedge clk)
+    clock_started <= 1;
+
   always @(negedge clk) begin
-    if (!finished)
+    if (!finished && clock_started)
       step();
   end
 
@@ -726,6 +732,8 @@ module market_pag_bench #(
         "count":   count += (beat[125:118] == 8'(value));
         "extreme": count += ($signed(beat[57:42]) == value || $signed(beat[73:58]) == value
                              || $signed(beat[89:74]) == value);
+        "below":   count += ($signed(beat[57:42]) < value && $signed(beat[73:58]) < value
+                             && $signed(beat[89:74]) < value);
         default:   count += 0;
       endcase
     end
@@ -1386,6 +1394,30 @@ module market_pag_bench #(
     push_flush();
     drain(100);
 
+    // Interpolate translations within 1800 cm of -32768, where the carry
+    // chains of the pose multipliers run through the top bits of the sum
+    phase("interpolated translations near -32768, identity rotation");
+    first_voxel = model.voxel_data.size();
+    pose.q = '{1.0, 0.0, 0.0, 0.0};
+    turned.q = pose.q;
+    for (int c = 0; c < 16; c++) begin
+      for (int a = 0; a < 3; a++) begin
+        pose.t[a] = real'($urandom_range(1800)) - 32768.0;
+        turned.t[a] = pose.t[a] + real'($urandom_range(1000));
+      end
+      write_channel(c, pose, turned, SWEEP_RECIPROCAL, 1.0);
+    end
+    for (int c = 0; c < 128; c++) begin
+      records.delete();
+      for (int i = 0; i < 2; i++)
+        records.push_back(record($urandom_range(600), $urandom_range(600), $urandom_range(600), $urandom_range(255)));
+      push_header(c % 16, $urandom_range(SWEEP_UNITS), 0);
+      push_records(records);
+    end
+    push_flush();
+    drain(100);
+    expect_stimulus("a coordinate below -30000", count_expected(first_voxel, "below", -30000));
+
     phase("256 points in one voxel, then 300");
     first_voxel = model.voxel_data.size();
     write_identity_poses(0, 0, 0);
@@ -1612,6 +1644,91 @@ module market_pag_bench #(
     end
     push_flush();
     drain(100);
+
+    // Order each tile so that every row of its last merge pass takes seven
+    // words of run A and one of run B. The lanes then take run A in most
+    // cycles and compare words that come straight from the refill path. Each
+    // row ends on the first word of a two-word voxel whose second word, from
+    // run B, opens the next row, so the lane that holds the row's last word
+    // meets that second word. The lane moves by one with each row, and the
+    // two words differ first at the tile's bit, with the bits below it
+    // ordered the other way, so a wrong choice swaps the representative.
+    phase("merge choices on the refill path, each bit below the sweep age, last pass, edge 64");
+    push_config(EDGE_ADDR, 64'd64);
+    first_voxel = model.voxel_data.size();
+    for (int tile = 0; tile < 52; tile++) begin
+      logic [59:0] merged[256];
+      bit          from_a[256];
+      logic [63:0] run_a[$];
+      logic [63:0] run_b[$];
+      logic [63:0] column[$];
+      logic [29:0] key;
+      logic [25:0] upper;
+      logic [25:0] low_small;
+      logic [25:0] low_large;
+      logic [25:0] low_mask;
+      logic [25:0] swap;
+      int          tile_age;
+      int          split;
+
+      // Lay out the merged order of the last pass
+      run_a.delete();
+      run_b.delete();
+      for (int position = 0; position < 256; position++)
+        from_a[position] = 0;
+      for (int row = 0; row < 18; row++)
+        for (int k = 1; k < 8; k++)
+          from_a[8 * row + k] = 1;
+      from_a[145] = 1;
+      from_a[146] = 1;
+
+      // Fill in ascending words, the pairs at positions 8t + 7 and 8t + 8
+      split = tile % 26;
+      tile_age = $urandom_range(15);
+      key = 30'($urandom_range(1 << 28));
+      low_mask = (26'd1 << split) - 26'd1;
+      for (int position = 0; position < 256; position++) begin
+        if (position % 8 == 0 && position > 0 && position <= 144) begin
+          merged[position] = {key, 4'(tile_age), upper | (26'd1 << split) | low_small};
+        end else if (position % 8 == 7 && position < 144) begin
+          key = key + 30'($urandom_range(3, 1));
+          upper = 26'($urandom) & ~low_mask & ~(26'd1 << split);
+          low_small = 26'($urandom) & low_mask;
+          low_large = 26'($urandom) & low_mask;
+          while (split > 0 && low_small == low_large)
+            low_large = 26'($urandom) & low_mask;
+          if (low_small > low_large) begin
+            swap = low_small;
+            low_small = low_large;
+            low_large = swap;
+          end
+          merged[position] = {key, 4'(tile_age), upper | low_large};
+        end else begin
+          key = key + 30'($urandom_range(3, 1));
+          merged[position] = {key, 4'(tile_age), 26'($urandom)};
+        end
+      end
+
+      // Send run A then run B, each in a random order
+      for (int position = 0; position < 256; position++) begin
+        if (from_a[position])
+          run_a.push_back(field_record(merged[position]));
+        else
+          run_b.push_back(field_record(merged[position]));
+      end
+      run_a.shuffle();
+      run_b.shuffle();
+      for (int part = 0; part < 4; part++) begin
+        column.delete();
+        for (int i = 0; i < 64; i++)
+          column.push_back((part < 2) ? run_a[64 * part + i] : run_b[64 * (part - 2) + i]);
+        push_header(tile_age, $urandom_range(SWEEP_UNITS), part == 0);
+        push_records(column);
+      end
+    end
+    push_flush();
+    drain(100);
+    expect_stimulus("a count of 2", count_expected(first_voxel, "count", 2));
   endtask
 
   task automatic test_stall();
