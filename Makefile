@@ -77,14 +77,14 @@ $(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/4_repair.key
 # Clock tree, with hold and setup repair
 cts: $(FLOW_BUILD)/5_cts.odb
 $(FLOW_BUILD)/5_cts.key: $(FLOW_BUILD)/4_repair.odb FORCE
-	$(call input_key,flow/cts.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/cts.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.key
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 
 # Global routing, with repair on its parasitics
 groute: $(FLOW_BUILD)/5_groute.odb
 $(FLOW_BUILD)/5_groute.key: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call input_key,flow/groute.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/groute.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.key
 	$(call run_stage,5_groute,$(OPENROAD) flow/groute.tcl)
 

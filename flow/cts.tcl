@@ -14,6 +14,18 @@ set_wire_rc -clock -layer M5
 
 set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# Buffer every port, and the scan enable tree
+# buffer_ports skips scan_en because case analysis holds it, and
+# repair_design leaves a constant net alone, so scan_en gets its first buffer
+# by hand and its tree while it is free.
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] \
+  -buffer_name scan_enable_buffer -net_name scan_enable_tree
+source [file join [file dirname [info script]] scan_timing.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Take the macros' clock pins off the net
 # The builder would give the nine SRAMs a tree of their own with a latency
 # far from the registers'. They are hung on the register tree afterwards.
@@ -47,8 +59,24 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # Hang each macro clock pin on the nearest leaf of the register tree
-# Only leaves that drive register clock pins alone are taken, so the macro
-# sees the latency of the registers around it and not that of a clock gate.
+# Only leaves that drive register clock pins alone and reach clk through
+# buffers alone are taken, so the macro is never behind a clock gate and
+# sees the latency of the registers around it.
+proc ungated_leaf {net clock_net} {
+  while {$net ne $clock_net} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -61,13 +89,13 @@ foreach inst [$block getInsts] {
       set registers_only 0
     }
   }
-  if {$registers_only} {
+  if {$registers_only && [ungated_leaf $net $clock_net]} {
     lassign [$inst getLocation] x y
     lappend leaves [list $net $x $y]
   }
 }
 if {[llength $leaves] == 0} {
-  error "the clock tree has no leaf that drives registers alone"
+  error "the clock tree has no ungated leaf that drives registers alone"
 }
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -94,6 +122,7 @@ check_placement -verbose
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
 report_clock_summary cts
 write_db $build/5_cts_tree.odb
@@ -101,9 +130,16 @@ write_db $build/5_cts_tree.odb
 # Repair hold at the fast corner and setup at the slow one
 # SLVT is allowed here, as in placement's repair stage.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+
+# Free the kit's hold buffers for hold repair alone
+# Without them, hold repair after the tree ran out at 15,409 buffers with
+# -25.8 ps left; with them it met hold with 9,872. Setup repair must not
+# see them, or it swaps slow HB cells in for buffers on setup paths.
+unset_dont_use {HB*}
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+set_dont_use {HB*}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -6,11 +6,8 @@ set_thread_count 8
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on the global routes kept in the database
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -drc_report_iter_step 5 \
   -verbose 1
 

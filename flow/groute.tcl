@@ -6,6 +6,7 @@ read_db $build/5_cts.odb
 source [file join [file dirname [info script]] liberty.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+source [file join [file dirname [info script]] scan_timing.tcl]
 source $platform/setRC.tcl
 
 # Route signals on M2 to M7 and the clock on M4 to M7
@@ -22,10 +23,17 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+
+# Free the kit's hold buffers for hold repair alone
+# Without them, hold repair after the tree ran out at 15,409 buffers with
+# -25.8 ps left; with them it met hold with 9,872. Setup repair must not
+# see them, or it swaps slow HB cells in for buffers on setup paths.
+unset_dont_use {HB*}
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
+set_dont_use {HB*}
 global_connect
 global_route -start_incremental
 detailed_placement

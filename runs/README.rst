@@ -58,3 +58,24 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      -
      -
      - ``04_repair_stage.rst``
+   * - 05
+     - bcc3eb4, then 7dc2c18
+     - placement and setup repair
+     - -107.9, then -4.0; -198.6, then -4.5
+     - -1.32, then -0.015; -3.66, then -0.016
+     - -11.7; -11.8
+     -
+     -
+     - 75,523 and 76,021 cells, 89 and 138 SLVT
+     - ``05_placement_at_commit.rst``
+   * - 06
+     - 7dc2c18 with the stage scripts of the next commit
+     - clock tree, with hold and setup repair
+     - -0.8
+     - -0.0035
+     - -25.0
+     -
+     -
+     - 89,434 cells, 10,091 hold buffers, 320 SLVT
+     - ``06_clock_tree.rst``
+

@@ -17,7 +17,25 @@ source [file join [file dirname [info script]] .. flow liberty.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed database, and estimate clock wires on M5 before routing
+# as the clock tree stage does
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "Clock: extracting the routed wires"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  puts "Clock: no routed wires, clock wires estimated on M5"
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 puts [format "Clock: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 set clock_net [[$block findBTerm clk] getNet]
