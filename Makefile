@@ -134,8 +134,12 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 ci: signoff-bench ci-flow signoff-early
 
 # Every stage to GDS, the project's own checks, and the whole sign-off run
-signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds checks
-	signoff run signoff/market_pag.toml
+# A failing check does not stop the others; the target fails if any did.
+signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	@status=0; \
+	$(MAKE) -k checks || status=1; \
+	signoff run signoff/market_pag.toml || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -78,4 +78,14 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      -
      - 89,434 cells, 10,091 hold buffers, 320 SLVT
      - ``06_clock_tree.rst``
+   * - 07
+     - a0f38c9
+     - routed, GDS, whole sign-off run: SIGNOFF FAIL, 4 checks open
+     - -7.9
+     - -0.078
+     - -20.3
+     - 0
+     - 0
+     - 90,128 cells, 14,123 um2
+     - ``07_first_signoff.rst``
 

@@ -1,7 +1,7 @@
 # Project checks beside sign-off
 
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
-CLOCK_DB ?= $(FLOW_BUILD)/5_cts.odb
+CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
 SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 DEMO_DB ?= $(FLOW_BUILD)/4_repair.odb
 CHECKS := build/checks

@@ -9,58 +9,69 @@ It is one flat hard macro, `market_pag`, in ASAP7 at 1.0 GHz, with nine SRAM
 macros (one 64x64 pose table and eight 128x64 tile banks). A 288-bit
 camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
-![Placed layout: pose table in the north-west corner, the west bank column (MY) and the east bank column (R0) facing the network corridor, M9 supply mesh](doc/layout_placed.png)
+![Routed layout: M4 (green), M6 (red) and M7 (blue) over the whole die, with the pose table in the north-west corner and the two bank columns facing the network corridor](doc/layout_routed.png)
 
-Placed layout from run 03: the pose table in the north-west corner, the two bank columns facing the network corridor, and the M8 and M9 supply mesh. The picture is made by `scripts/layout_picture.py` from the placed database's DEF.
+Routed layout of run 07 (commit a0f38c9), drawn by `scripts/gds_picture.py`
+from the streamed GDS: M4 green, M6 red, M7 blue. The placed layout of run 03
+is in `doc/layout_placed.png`.
 
 ## Status
 
-The testbench and sign-off figures below come from commit 06e3fef
-(`signoff run --only lock,design,bench,mutants`, all PASS). The placement
-figures come from run 03 in `runs/`, which placed the work tree while the
-network edits of commit 563649b were in progress, and have not yet been
-repeated at a commit. Nothing has been routed, so timing is at placement,
-with estimated parasitics and an ideal clock.
+The design is not signed off. A whole `signoff run` (both modes, every
+group) has been made on the routed database of run 07, built by `make
+signoff` from commit a0f38c9, and ends in SIGNOFF FAIL: 25 checks pass and
+four fail, each listed in `signoff/pending` with its figure. The figures
+below come from that run unless the row names another.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS -267 ps, -6.5 ps after `make repair` | run 03 |
-| sustained rate at W = 8 | 1.0 point per cycle | 1.0000 (`bench_points_per_cycle` 1) | `+test=workload` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup -7.9 ps at SS (28 endpoints); hold -20.3 ps at FF (8 endpoints) | sign-off slack, open |
+| sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
-| testbench | every run passes | 12 of 12 at W = 8 and at W = 4 | `make ci`, `make test-w4` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | passed (before the merger rework) | sign-off coverage |
-| cells | about 50,000 placed, 100,000 at most | 74,026 after synthesis (a443bfe); 72,817 placed in run 03 | runs 03, 04 |
-| SLVT share | at most 25% of cells | 596 cells, 0.8% | run 03 |
-| outline aspect | 1:1 to 1.3:1 | 1.19 (die 186.9 x 156.9 um) | run 03 |
-| starting utilization | 46% | 46.0% from synthesis, 51.2% placed | run 03 |
-| scan | full scan, 16 chains | every flip-flop on one of 16 chains | run 03 |
-| uncertainty, port budgets, derates | as specified | `signoff run --early` on the placed database: PASS | run 03 |
-| routing, IR drop, DRC, LVS, hold, clock tree | as specified | not run yet | |
+| testbench | every run passes | 12 of 12 on RTL; on the synthesized and the final netlist from four starts each | sign-off bench, gatesim |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
+| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass (53 of 52,236 rtl points rest on random cycles) | sign-off equiv, rtl |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 90,128 placed (10,091 of them hold buffers) | sign-off size, placement |
+| SLVT share | at most 25% of cells | 0.6% | `make check-slvt` |
+| outline aspect | 1:1 to 1.3:1 | 1.194 (die 190.1 x 159.3 um) | sign-off goals, `make check-outline` |
+| starting utilization | 46% | 46.0% from synthesis; 58.1% routed | `make check-utilization`, sign-off placement |
+| clock insertion | about 300 ps | 356 ps mean, 432 ps latest at SS | sign-off clocks, `make check-clock-tree`, open |
+| port-register skew | within 30 ps of the mean | 33.8 ps rule passes in sign-off; own spread 50.2 ps (SS), 40.8 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | 98.8 ps on 66 pins | sign-off clocks, open |
+| slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over the slew limit; 16 scan outputs without a port buffer | sign-off electrical, open |
+| IR drop | at most 2% | 2.22% (VDD), 2.01% (VSS) at the pose table | sign-off ir, open |
+| routing, DRC, LVS | no marker, no open or short | pass (0 router markers; DRC only in the stock classes) | sign-off routing, drc, lvs |
+| scan | full scan, 16 chains | every flip-flop on one of 16 chains; shift through all 16 passes | `make check-scan-shift` |
+| reset | no control output unknown after reset | pass | `make check-reset-outputs` |
+| power | reported | 110 mW on the workload, 70.7 mW of it the SRAMs' estimate | sign-off power |
+
+Figures that rest on the SRAMs' typical-only views (paths through them,
+their power and the IR drop) are estimates.
 
 Closed: the specification, interface specification and review table; the
-reference model; the full-size RTL of every unit at W = 8 (W = 4 builds and
-passes the testbench); the self-checking testbench with its twelve runs; the
-constraints for both modes; the flow through placement with scan swap and
-stitching; CI.
+reference model; the full-size RTL at W = 8 (W = 4 builds and passes the
+testbench); the testbench; constraints for both modes; the flow from
+synthesis through placement, clock tree, global and detailed routing, fill,
+extraction and GDS; the project's own checks (`make checks`); CI.
 
-Open:
-- Clock tree, routing, GDS and a whole sign-off run have not been made.
-- Cells are about 48% over the planned 50,000, mostly in the network
-  (45,930 cells, 9,512 flip-flops, against 24,500 planned); see runs/.
+Open (each in `signoff/pending` where sign-off judges it):
+- Setup and hold misses of a few tens of endpoints, slew on the pass-through
+  (finding R9), the scan outputs' port buffers and the clock slew at the
+  SRAM leaves. An ECO stage on the routed database that answers all four
+  is being brought up and is not yet part of `make signoff`.
+- IR drop at the pose table, which needs a denser supply mesh there.
+- Clock insertion over the 300 ps aim. The tree builder makes separate trees
+  for the 160 clock gates and for the registers, which part at the port, so
+  hold repair takes about 10,000 hold buffers (run 06).
+- Cells are well over the planned 50,000, mostly in the network and in hold
+  buffers.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- One mutant survivor (compare of a refill word in lane 5) has no test yet.
-- Coverage was last measured before the merger rework.
-- The pose interpolator's arithmetic stage is about 280 ps too deep for the
-  period before repair; setup repair (`make repair`, SLVT allowed) meets it
-  at placement, but it should get another pipeline stage.
-- Setup repair runs as its own stage because, inside the placement session,
-  `repair_timing` made no progress in fifteen minutes; the cause is not
-  known. CI runs the flow through placement without it.
-
-The design is not signed off: only a whole `signoff run` that ends in
-SIGNOFF PASS signs it off, and none has been made yet.
+- One mutant survives: bit 0 of lane 3's compare, argued redundant (sort
+  and pad words have bits [2:0] at 0) but not proved.
+- RTL freeze is not declared yet: it waits for a whole run whose misses no
+  longer call for RTL changes.
 
 ## Tools
 
@@ -78,7 +89,16 @@ This is what CI runs: `signoff run signoff/market_pag.toml --only
 lock,design,bench,mutants`, the flow from synthesis through placement
 (`make ci-flow`, with the floorplan and scan checks of
 `scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-database. `make repair` adds the setup repair stage. `tb/run.sh w4` runs the testbench at W = 4.
+database. `tb/run.sh w4` runs the testbench at W = 4.
+
+`make signoff` rebuilds every stage from a clean checkout (synthesis,
+floorplan, power grid, placement, setup repair, clock tree, global route,
+detailed route and fill, final extraction, GDS), runs the project's own
+checks (`make checks`: scan shift, four-state reset, SLVT share,
+utilization, clock insertion and skew, outline aspect) and then the whole
+`signoff run`. It takes about two hours on eight threads and fails while
+any check fails. `make check-fail-demos` shows each own check failing on a
+deliberate bad input.
 
 ## Layout of the repository
 
