@@ -122,9 +122,9 @@ bench:
 test-w4:
 	tb/run.sh w4
 
-# Sign-off's function checks on the sources
+# Sign-off's function checks on the sources, coverage since RTL freeze
 signoff-bench:
-	signoff run signoff/market_pag.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/market_pag.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Sign-off's early checks on the placed database
 signoff-early: $(FLOW_BUILD)/4_place.odb

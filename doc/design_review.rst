@@ -74,14 +74,16 @@ Findings of the first review
      - not a fault
      - Budgets count from the mean clock arrival; port registers are never
        gated and sit at their edge.
-     - sign-off port budgets and skew at port registers; the clock skew
-       script
+     - sign-off port budgets and skew at port registers (run 07: pass,
+       33.8 ps); ``make check-clock-tree`` (run 07: open, a spread of
+       50.2 ps among port registers against 30)
    * - R9
      - Pass-through stage 1 drives about 140 um of M7, past the slew limit
        of a small flip-flop.
      - minor
      - Stage 1 is sized or buffered.
-     - sign-off electrical check
+     - sign-off electrical check (run 07: open, 0.49 ns at
+       ``u_passthru/north_stage[256]/D`` against 0.32 ns)
    * - R9
      - The shift must stay with its tile, or the reducer compares the wrong
        key bits after an edge change.

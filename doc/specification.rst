@@ -439,3 +439,19 @@ from the first synthesis; its aspect stays between 1:1 and 1.3:1 with
 east-west the longer side. Signals use M1 to M7; M8 and M9 carry power, and
 the supply pins are on M9. The static drop is at most 2% on each rail, with
 2.5 mW in each bank and 1.0 mW in the pose table.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it here, after the first
+whole sign-off run on a routed layout. The only RTL change that run called
+for, a reset on the two control bits of the voxel port (the four-state reset
+check found ``vx_tlast`` and ``vx_tuser`` unknown after reset), has landed.
+The misses still open are answered in the flow and the power grid.
+
+The 46% starting utilization of the synthesized netlist (10,764 um2 of
+cells and 2,481 um2 of macros) gives a core of 185.814 x 154.980 um and a
+die of 190.134 x 159.300 um (aspect 1.19), which the layout keeps.
+
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and coverage is checked at every landing.
