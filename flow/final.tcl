@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 source [file join [file dirname [info script]] liberty.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -88,4 +88,14 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 90,128 cells, 14,123 um2
      - ``07_first_signoff.rst``
+   * - 08
+     - the commit that adds ``flow/eco.tcl``
+     - ECO on run 07's routed database, whole sign-off run: SIGNOFF OPEN
+     - -19.9
+     - -0.23
+     - -10.9
+     -
+     - 0
+     - 90,412 cells, 14,151 um2
+     - ``08_eco.rst``
 

@@ -11,45 +11,47 @@ camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
 ![Routed layout: M4 (green), M6 (red) and M7 (blue) over the whole die, with the pose table in the north-west corner and the two bank columns facing the network corridor](doc/layout_routed.png)
 
-Routed layout of run 07 (commit a0f38c9), drawn by `scripts/gds_picture.py`
+Routed layout of run 08, drawn by `scripts/gds_picture.py`
 from the streamed GDS: M4 green, M6 red, M7 blue. The placed layout of run 03
 is in `doc/layout_placed.png`.
 
 ## Status
 
 The design is not signed off. A whole `signoff run` (both modes, every
-group) has been made on the routed database of run 07, built by `make
-signoff` from commit a0f38c9, and ends in SIGNOFF FAIL: 25 checks pass and
-four fail, each listed in `signoff/pending` with its figure. The figures
-below come from that run unless the row names another.
+group) has been made on the routed database of run 08, built by `make
+signoff` from the commit that adds `flow/eco.tcl` (run 07's stages from
+commit a0f38c9, then the ECO stage), and ends in SIGNOFF OPEN: 24 checks
+pass and four are open, each listed in `signoff/pending` with its figure.
+The figures below come from that run unless the row names another; run 07
+is the same layout before the ECO.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup -7.9 ps at SS (28 endpoints); hold -20.3 ps at FF (8 endpoints) | sign-off slack, open |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup -19.9 ps at SS (31 endpoints); hold -10.9 ps at FF (13 endpoints) | sign-off slack, open |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
 | testbench | every run passes | 12 of 12 on RTL; on the synthesized and the final netlist from four starts each | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
 | equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass (53 of 52,236 rtl points rest on random cycles) | sign-off equiv, rtl |
-| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 90,128 placed (10,091 of them hold buffers) | sign-off size, placement |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 90,412 placed (about 10,100 of them hold buffers) | sign-off size, placement |
 | SLVT share | at most 25% of cells | 0.6% | `make check-slvt` |
 | outline aspect | 1:1 to 1.3:1 | 1.194 (die 190.1 x 159.3 um) | sign-off goals, `make check-outline` |
 | starting utilization | 46% | 46.0% from synthesis; 58.1% routed | `make check-utilization`, sign-off placement |
-| clock insertion | about 300 ps | 356 ps mean, 432 ps latest at SS | sign-off clocks, `make check-clock-tree`, open |
-| port-register skew | within 30 ps of the mean | 33.8 ps rule passes in sign-off; own spread 50.2 ps (SS), 40.8 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | 98.8 ps on 66 pins | sign-off clocks, open |
-| slew, capacitance, fanout | Liberty's and the SDC's | 3 pins over the slew limit; 16 scan outputs without a port buffer | sign-off electrical, open |
+| clock insertion | about 300 ps | 356 ps mean at SS; 499 ps latest, at the SRAMs' clock buffers | sign-off clocks, `make check-clock-tree`, open |
+| port-register skew | within 30 ps of the mean | sign-off's rule passes; own spread 49.8 ps (SS), 40.5 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | 90.4 ps on 36 pins | sign-off clocks, open |
+| slew, capacitance, fanout | Liberty's and the SDC's | 1 pin over the slew limit (0.346 ns); every port buffered | sign-off electrical, open |
 | IR drop | at most 2% | 2.22% (VDD), 2.01% (VSS) at the pose table | sign-off ir, open |
 | routing, DRC, LVS | no marker, no open or short | pass (0 router markers; DRC only in the stock classes) | sign-off routing, drc, lvs |
 | scan | full scan, 16 chains | every flip-flop on one of 16 chains; shift through all 16 passes | `make check-scan-shift` |
 | reset | no control output unknown after reset | pass | `make check-reset-outputs` |
-| power | reported | 110 mW on the workload, 70.7 mW of it the SRAMs' estimate | sign-off power |
+| power | reported | 110 mW on the workload, about 71 mW of it the SRAMs' estimate | sign-off power |
 
 Figures that rest on the SRAMs' typical-only views (paths through them,
 their power and the IR drop) are estimates.
 
-RTL freeze is declared from the commit that adds this line, after run 07:
+RTL freeze is declared from commit 22afc8d, after run 07:
 the one RTL change that the whole run's checks called for has landed, and
 the misses left are answered in the flow and the power grid. The die is
 190.134 x 159.300 um (core 185.814 x 154.980 um), from the 46% starting
@@ -63,10 +65,11 @@ synthesis through placement, clock tree, global and detailed routing, fill,
 extraction and GDS; the project's own checks (`make checks`); CI.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- Setup and hold misses of a few tens of endpoints, slew on the pass-through
-  (finding R9), the scan outputs' port buffers and the clock slew at the
-  SRAM leaves. An ECO stage on the routed database that answers all four
-  is being brought up and is not yet part of `make signoff`.
+- Setup and hold misses of a few tens of endpoints, one slew miss on the
+  pass-through (finding R9) and clock slew on long register leaves. The ECO
+  stage (`flow/eco.tcl`, run 08) buffered the scan outputs and cut the
+  other misses except setup, which it made worse by rerouting every net
+  after repairing on the old wires.
 - IR drop at the pose table, which needs a denser supply mesh there.
 - Clock insertion over the 300 ps aim. The tree builder makes separate trees
   for the 160 clock gates and for the registers, which part at the port, so
