@@ -89,7 +89,7 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 90,128 cells, 14,123 um2
      - ``07_first_signoff.rst``
    * - 08
-     - the commit that adds ``flow/eco.tcl``
+     - 02d0b4d
      - ECO on run 07's routed database, whole sign-off run: SIGNOFF OPEN
      - -19.9
      - -0.23

@@ -19,7 +19,7 @@ is in `doc/layout_placed.png`.
 
 The design is not signed off. A whole `signoff run` (both modes, every
 group) has been made on the routed database of run 08, built by `make
-signoff` from the commit that adds `flow/eco.tcl` (run 07's stages from
+signoff`'s stages at commit 02d0b4d (run 07's stages, unchanged since
 commit a0f38c9, then the ECO stage), and ends in SIGNOFF OPEN: 24 checks
 pass and four are open, each listed in `signoff/pending` with its figure.
 The figures below come from that run unless the row names another; run 07
