@@ -18,7 +18,7 @@ endif
 OPENROAD := openroad -no_init -no_splash -exit
 PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Stream|Check|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan pdn place repair cts groute route eco final gds signoff ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
+.PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
 all: place
 
 # Write a stage's key, a hash of its inputs' content, and touch it only when
@@ -95,16 +95,23 @@ $(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_groute.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
 	$(call run_stage,6_route,$(OPENROAD) flow/droute.tcl)
 
-# Setup, hold, slew and port-buffer repair on the routed wires
+# Slew, setup and hold repair on the routed wires, then a reroute
 eco: $(FLOW_BUILD)/6_eco.odb
 $(FLOW_BUILD)/6_eco.key: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call input_key,flow/eco.tcl flow/fill.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.key
 	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
 
+# Second ECO round on the rerouted wires: flavour swaps, slew and hold
+eco2: $(FLOW_BUILD)/6_eco2.odb
+$(FLOW_BUILD)/6_eco2.key: $(FLOW_BUILD)/6_eco.odb FORCE
+	$(call input_key,flow/eco2.tcl flow/fill.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+$(FLOW_BUILD)/6_eco2.odb: $(FLOW_BUILD)/6_eco2.key
+	$(call run_stage,6_eco2,$(OPENROAD) flow/eco2.tcl)
+
 # Final database, netlist, DEF and reports
 final: $(FLOW_BUILD)/6_final.odb
-$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/6_eco.odb FORCE
+$(FLOW_BUILD)/6_final.key: $(FLOW_BUILD)/6_eco2.odb FORCE
 	$(call input_key,flow/final.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.key
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)

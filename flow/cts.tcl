@@ -21,6 +21,20 @@ set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] \
   -buffer_name scan_enable_buffer -net_name scan_enable_tree
+
+# Buffer the scan outputs
+# buffer_ports leaves them alone, since the AND gate that drives each one is
+# constant while scan_en is held low.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_out* $name]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ suffix
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name ${suffix}_buffer -net_name ${suffix}_net
+}
 source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
 repair_design
@@ -29,7 +43,6 @@ detailed_placement
 # Take the macros' clock pins off the net
 # The builder would give the nine SRAMs a tree of their own with a latency
 # far from the registers'. They are hung on the register tree afterwards.
-set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -58,10 +71,13 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none
 
-# Hang each macro clock pin on the nearest leaf of the register tree
-# Only leaves that drive register clock pins alone and reach clk through
-# buffers alone are taken, so the macro is never behind a clock gate and
-# sees the latency of the registers around it.
+# Give each macro a clock buffer of its own beside its clock pins
+# The buffer hangs on the net that feeds the nearest ungated register leaf,
+# so it stands at the leaves' depth. Only leaves that drive register clock
+# pins alone and reach clk through buffers alone are taken, so the macro is
+# never behind a clock gate and sees the latency of the registers around it.
+# Hung on the leaf itself, as before, the macros were clocked about 60 ps
+# after their registers at the slow corner.
 proc ungated_leaf {net clock_net} {
   while {$net ne $clock_net} {
     set driver {}
@@ -91,14 +107,26 @@ foreach inst [$block getInsts] {
   }
   if {$registers_only && [ungated_leaf $net $clock_net]} {
     lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list [[$inst findITerm A] getNet] $x $y]
   }
 }
 if {[llength $leaves] == 0} {
   error "the clock tree has no ungated leaf that drives registers alone"
 }
+set macro_pins {}
 foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+dict for {inst iterms} $macro_pins {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set best {}
   set best_distance {}
   foreach leaf $leaves {
@@ -109,10 +137,23 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $best
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ suffix
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${suffix}_clock_buffer -net_name ${suffix}_clock
+  puts [format "Clock: %s on %s, beside a leaf %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
+
+# Buffer long clock wires
+# Estimated on M5, the tree left leaves of gated registers spread over up to
+# 140 um, whose routed clock slew reached 90 ps at the typical corner.
+repair_clock_nets -max_wire_length 80
 
 # Legalize the tree buffers
 detailed_placement

@@ -12,14 +12,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the routed wires at both corners
-# Parasitics go through a SPEF read for each corner: taken from the
-# extractor directly, setup read 63 ps better than sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route.spef
-}
+extract_routed_parasitics $build/6_route.spef
 report_timing_summary eco_before
 
 set block [ord::get_db_block]
@@ -34,49 +27,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffer the scan outputs
-# buffer_ports in the clock tree stage left them alone, since the AND gate
-# that drives each one is constant while scan_en is held low.
+# Start the router's incremental mode
 global_route -start_incremental
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![string match scan_out* $name]} {
-    continue
-  }
-  regsub -all {[^A-Za-z0-9]+} $name _ suffix
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
-    -buffer_name ${suffix}_buffer -net_name ${suffix}_net
-}
-
-# Give each macro's clock pins a buffer of their own beside them
-# Hung straight on a register leaf, the macro pins stretched the leaf's
-# wire over up to 42 um, and its registers' clock slew reached 99 ps at the
-# typical corner, against 60.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pins {}
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
-      lassign [$iterm getAvgXY] found x y
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ suffix
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name ${suffix}_clock_buffer -net_name ${suffix}_clock
-}
 
 # Repair slew, then setup, then hold with the kit's hold buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
-repair_design
+# Slew is repaired to 20% inside the limit, since the routed wires of a
+# long net came out 8% over it after a reroute (run 08).
+repair_design -slew_margin 20
 # Buffers are kept, since a removed cell would leave a stale entry in the
 # list of locked cells.
 repair_timing -setup -setup_margin $setup_margin -max_utilization 75 -skip_buffer_removal

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
-read_db $build/6_eco.odb
+read_db $build/6_eco2.odb
 source [file join [file dirname [info script]] liberty.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -14,12 +14,7 @@ write_verilog $build/6_final.v
 
 # Extract and report both corners
 # The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+extract_routed_parasitics $build/6_final.spef
 report_timing_summary final
 report_clock_summary final
 report_vt_share

@@ -23,7 +23,9 @@ global_route -congestion_report_file $build/reports/congestion.rpt -congestion_i
 estimate_parasitics -global_routing
 report_timing_summary groute_before_repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-repair_design
+# Slew is repaired to 20% inside the limit, since the routed wires of a
+# long net came out 8% over it after a reroute (run 08).
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 
 # Free the kit's hold buffers for hold repair alone

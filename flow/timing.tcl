@@ -83,3 +83,15 @@ proc report_clock_summary {stage} {
       [expr {[lindex $sorted end] * 1e12}]]
   }
 }
+
+# Extract the routed wires and read them back for each corner
+# Taken from the extractor directly, setup read 55 to 90 ps better than
+# after a SPEF read, as sign-off times it.
+proc extract_routed_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

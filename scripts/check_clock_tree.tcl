@@ -29,15 +29,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   puts "Clock: extracting the routed wires"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  # Read the result back for each corner; used directly from the extractor,
-  # latencies came out about 90 ps under sign-off's.
   file mkdir build/checks
-  write_spef build/checks/clock_tree.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/checks/clock_tree.spef
-  }
+  extract_routed_parasitics build/checks/clock_tree.spef
 } else {
   puts "Clock: no routed wires, clock wires estimated on M5"
   set_wire_rc -clock -layer M5
