@@ -18,7 +18,7 @@ endif
 OPENROAD := openroad -no_init -no_splash -exit
 PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Stream|Check|Error|ERROR|\[ERROR)' || true; }
 
-.PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench signoff-bench signoff-early test-w4 ci clean FORCE
+.PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench formal-compare-bit0 signoff-bench signoff-early test-w4 ci clean FORCE
 all: place
 
 # Write a stage's key, a hash of its inputs' content, and touch it only when
@@ -135,6 +135,10 @@ bench:
 
 test-w4:
 	tb/run.sh w4
+
+# Proof that the surviving compare mutant changes no output
+formal-compare-bit0:
+	formal/compare_bit0/run.sh
 
 # Sign-off's function checks on the sources, coverage since RTL freeze
 signoff-bench:
