@@ -77,3 +77,9 @@ detailed_route \
 source [file join [file dirname [info script]] fill.tcl]
 
 write_db $build/6_eco.odb
+
+# Extract the rerouted wires for the second round
+# Extraction drops the router's patches from the wires in memory, so it
+# follows the database write.
+extract_routed_parasitics $build/6_eco.spef
+report_timing_summary eco

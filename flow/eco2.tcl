@@ -11,10 +11,30 @@ source [file join [file dirname [info script]] scan_timing.tcl]
 source $platform/setRC.tcl
 
 # Time the rerouted wires at both corners
-extract_routed_parasitics $build/6_eco.spef
+# The first round's SPEF is read, since extraction here would drop the
+# router's patches from wires that this round keeps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_eco.spef
+}
 report_timing_summary eco2_before
 
 set block [ord::get_db_block]
+
+# Keep the global routes that the routed wires follow
+# The router's incremental mode writes new routes for every net. A net that
+# keeps its wire must keep its route too, or the detailed router rejects the
+# wire (checkConnectivity break, pin not visited).
+set guides {}
+foreach net [$block getNets] {
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set guides $net $kept
+}
 
 # Note every cell's master and place, and lock the placed cells
 remove_fillers
@@ -35,30 +55,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 # Swap threshold flavours on setup paths
-# The swapped cells' nets are routed globally again before further repair,
-# since repair_design stopped on their stale routes (RSZ-0074).
+# The swapped cells' nets are routed globally again before the next edits.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 
-# Repair slew, then hold with the kit's hold buffers
-repair_design
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5 -max_utilization 75
-set_dont_use {HB*}
-
-# Mend the hold endpoints that repair left
-# repair_timing -hold can stop short of a few endpoints (RSZ-0064), as it did
-# on pass-through inputs in run 08. A delay cell in front of each such pin
-# mends it where the pin's setup slack leaves room.
+# Put a delay cell in front of each hold endpoint left
+# repair_design and repair_timing -hold stopped at once on this database
+# (RSZ-0074, a stale global route on a net that no edit touched), so hold is
+# mended pin by pin. One HB4xp67 adds about 40 ps at the fast corner, well
+# over the misses left after the reroute of run 08 (at most 11 ps), and it
+# goes only where the pin's setup slack leaves room.
+# The names are taken first, since an edit frees the found paths.
+set hold_margin 5
+set names {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend names [get_full_name [[$path_end path] pin]]
+}
 set mended 0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
+foreach name $names {
+  if {[llength [get_ports -quiet $name]] > 0} {
+    puts "Timing: eco2: output $name keeps its hold miss"
+    continue
+  }
   set setup_slack [get_property [get_pins $name] slack_max]
-  if {$setup_slack < 150} {
+  if {![string is double -strict $setup_slack] || $setup_slack < 150} {
     puts "Timing: eco2: $name keeps its hold miss, setup slack $setup_slack ps"
     continue
   }
@@ -115,6 +138,23 @@ dict for {net unused} $touched {
 }
 puts "Timing: eco2: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco2.rpt
+
+# Give every untouched net its old routes back
+set restored 0
+dict for {net kept} $guides {
+  if {[dict exists $touched $net]} {
+    continue
+  }
+  $net clearGuides
+  foreach entry $kept {
+    lassign $entry layer via_layer x_min y_min x_max y_max congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  incr restored
+}
+puts "Timing: eco2: routes of $restored nets restored"
 
 # Route the changed nets and fill the rows again
 detailed_route \
