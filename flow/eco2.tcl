@@ -157,9 +157,32 @@ dict for {net kept} $guides {
 puts "Timing: eco2: routes of $restored nets restored"
 
 # Route the changed nets and fill the rows again
-detailed_route \
-  -output_drc $build/reports/eco2_drc.rpt \
-  -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access
+# point beside a new cell (DRT-1231). That net's wire is then taken off too
+# and the routing run again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route \
+      -output_drc $build/reports/eco2_drc.rpt \
+      -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error "detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Timing: eco2: routing attempt $attempt stopped at $pin, net [$net getName] to route again"
+  }
+}
 source [file join [file dirname [info script]] fill.tcl]
 
 write_db $build/6_eco2.odb
