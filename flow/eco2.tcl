@@ -118,12 +118,59 @@ check_placement -verbose
 # Take the wires off every net of a new, swapped, resized or moved cell
 # The global router gives each of those nets a new guide, which a kept wire
 # would miss.
-set touched {}
+set changed {}
+set placed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst]
-      && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {![dict exists $before $inst]} {
+    lappend changed $inst
+    lappend placed $inst
+  } elseif {[dict get $before $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+    if {[lindex [dict get $before $inst] 1] ne [$inst getLocation]} {
+      lappend placed $inst
+    }
   }
+}
+
+# Take them off the nets of each new or moved cell's neighbours too
+# A kept wire on a neighbour's pin can lose its access point beside the new
+# cell, which stopped the detailed router (DRT-1231 on a flip-flop's SE pin).
+# Neighbours are the cells of the same row within 0.5 um.
+set bucket_size 5000
+set buckets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set column [expr {[$box xMin] / $bucket_size}]} {$column <= [$box xMax] / $bucket_size} {incr column} {
+    for {set row [expr {[$box yMin] / $bucket_size}]} {$row <= [$box yMax] / $bucket_size} {incr row} {
+      dict lappend buckets "$column $row" $inst
+    }
+  }
+}
+set margin 500
+foreach inst $placed {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $margin}]
+  set x_max [expr {[$box xMax] + $margin}]
+  set y_min [$box yMin]
+  set y_max [$box yMax]
+  for {set column [expr {$x_min / $bucket_size}]} {$column <= $x_max / $bucket_size} {incr column} {
+    for {set row [expr {$y_min / $bucket_size}]} {$row <= $y_max / $bucket_size} {incr row} {
+      if {![dict exists $buckets "$column $row"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$column $row"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max
+            && [$other_box yMax] > $y_min && [$other_box yMin] < $y_max} {
+          lappend changed $other
+        }
+      }
+    }
+  }
+}
+
+set touched {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
