@@ -98,4 +98,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 90,412 cells, 14,151 um2
      - ``08_eco.rst``
-
+   * - 09
+     - 6d41a58, ECO rounds at 3cee1ce and 7a8f936
+     - clean clone to GDS with two ECO rounds, whole sign-off run: SIGNOFF FAIL on stale pending rows and record only, 2 checks open
+     - +0.4
+     - 0.0
+     - +2.8
+     - 0
+     - 0
+     - 89,464 cells, 14,078 um2
+     - ``09_second_eco.rst``

@@ -7,11 +7,11 @@ market_pag,core_area_um2,28797.5
 market_pag,die_area_um2,30288.3
 market_pag,excepted_endpoints,0
 market_pag,exceptions,2
-market_pag,hold_slack_ns,-0.010924
+market_pag,hold_slack_ns,0.002818
 market_pag,outline_aspect,1.19356
 market_pag,period_ns,1
 market_pag,power_mw,110.121
-market_pag,setup_slack_ns,-0.019924
+market_pag,setup_slack_ns,0.00043
 market_pag,synth_cells,76232
 market_pag,timed_endpoints,69330
 market_pag,wire_length_um,622199
