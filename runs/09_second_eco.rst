@@ -67,8 +67,8 @@ The 50 um cap buffered 42 nets, and the tool warned that lengths under
 for the clock slew that sign-off judges, at the cost of the own check's
 insertion and spread, which were already over their aims.
 
-Second ECO round. ``flow/eco2.tcl`` was run five times on run 08's
-``6_eco.odb``. Each attempt stopped somewhere new:
+Second ECO round. ``flow/eco2.tcl`` was tried eight times on run 08's
+``6_eco.odb``. The attempts stopped at these points in turn:
 
 * A flavour swap outside the router's incremental mode crashed OpenROAD
   (signal 11 in ``grt::GlobalRouter::addDirtyNet``). Swaps now run inside
