@@ -84,3 +84,9 @@ figure = "outline_aspect"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 min = 1.0
 max = 1.3
+
+# outline at RTL freeze: 190.134 x 159.300 um, the die that the 46%
+# starting utilization gives for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 30300
