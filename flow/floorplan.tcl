@@ -69,24 +69,27 @@ set pose_master [[lindex $pose_table 0] getMaster]
 set pose_width [microns [$pose_master getWidth]]
 set pose_height [microns [$pose_master getHeight]]
 
-# Size the core for the starting utilization
+# Take the frozen die and check that the core holds the macros and rows
 # The core is no lower than a bank column and its halos plus six rows at
 # either end, which hold the pass-through stages along the north and south edges.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set column_height [expr {4 * $bank_height}]
-set min_height [expr {$column_height + 2 * ($macro_halo + 6 * $row_height)}]
-set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {max($core_area / $core_height, $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+lassign $die_size die_width die_height
 set core_left $core_margin
 set core_bottom $core_margin
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set column_height [expr {4 * $bank_height}]
+set min_height [expr {$column_height + 2 * ($macro_halo + 6 * $row_height)}]
+if {$core_height < $min_height} {
+  error [format "core height %.3f um is below the %.3f um that the bank columns need" $core_height $min_height]
+}
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error [format "core %.3f x %.3f um is not a whole number of rows and sites" $core_width $core_height]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
