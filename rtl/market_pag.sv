@@ -164,6 +164,7 @@ module market_pag #(
 
   market_pag_pose_table u_pose_table (
     .clk     (clk),
+    .rst     (rst_front),
     .rd_en   (pose_rd_en),
     .rd_addr (pose_rd_addr),
     .rd_data (pose_rd_data),
@@ -247,6 +248,7 @@ module market_pag #(
 
   market_pag_bank u_bank [7:0] (
     .clk     (clk),
+    .rst     (rst_network),
     .rd_en   (bank_rd_en),
     .rd_addr (bank_rd_addr),
     .rd_data (bank_rd_data),

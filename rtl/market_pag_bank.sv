@@ -2,6 +2,7 @@
 
 module market_pag_bank (
   input  logic        clk,
+  input  logic        rst,
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -23,8 +24,10 @@ module market_pag_bank (
   );
 
   // The macro's behaviour for a read and a write of one row in one cycle is undefined.
+  // Check only once reset has reached the unit, since the enables and
+  // addresses are unknown before it.
   always_ff @(posedge clk) begin
-    if (rd_en && wr_en)
+    if (!rst && rd_en && wr_en)
       assert (rd_addr != wr_addr);
   end
 

@@ -93,7 +93,7 @@ load_ff = 10
 
 [[coverage.exclude]]
 module = "market_pag_pose_table"
-text = ["if (rd_en && wr_en)"]
+text = ["if (!rst && rd_en && wr_en)"]
 reason = "The table is never read and written in one cycle. A pose-table write waits until no header is held or was handed over in the last cycle, which covers the interpolator's four reads, and a host read holds the point stream until its word is captured."
 
 [[coverage.exclude]]

@@ -13,6 +13,7 @@ module compare_bit0_bank (
 
   market_pag_bank u_bank (
     .clk     (clk),
+    .rst     (1'b0),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
     .rd_data (rd_data),

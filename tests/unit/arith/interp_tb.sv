@@ -54,6 +54,7 @@ module interp_tb;
 
   market_pag_pose_table u_pose_table (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (pose_rd_en),
     .rd_addr (pose_rd_addr),
     .rd_data (pose_rd_data),

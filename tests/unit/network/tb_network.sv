@@ -80,6 +80,7 @@ module tb_network;
   for (genvar b = 0; b < 8; b++) begin : g_bank
     market_pag_bank u_bank (
       .clk     (clk),
+      .rst     (rst),
       .rd_en   (bank_rd_en[b]),
       .rd_addr (bank_rd_addr[7*b +: 7]),
       .rd_data (bank_rd_data[64*b +: 64]),
