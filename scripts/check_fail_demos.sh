@@ -8,7 +8,7 @@ source_db=${DEMO_DB:?set DEMO_DB to a placed database with scan stitched and no 
 netlist=${SYNTH_NETLIST:?set SYNTH_NETLIST to the synthesized netlist}
 out=build/checks/faults
 openroad_run="openroad -no_init -no_splash -exit"
-demos=${*:-scan_cut scan_enable reset slvt utilization clock outline}
+demos=${*:-scan_cut scan_enable reset slvt utilization clock outline passthrough}
 mkdir -p "$out"
 [ -f "$source_db" ] || { echo "Demos: FAIL, no database $source_db"; exit 1; }
 
@@ -65,6 +65,10 @@ for demo in $demos; do
       make_fault utilization || exit 1
       CHECK_DB=$out/utilization.odb SYNTH_NETLIST=$netlist \
         expect_failure utilization $openroad_run scripts/check_utilization.tcl
+      ;;
+    passthrough)
+      make_fault passthrough || exit 1
+      FLOORPLAN_DB=$out/passthrough.odb expect_failure passthrough $openroad_run scripts/check_floorplan.tcl
       ;;
     clock)
       echo "Fault: $source_db has no clock tree"

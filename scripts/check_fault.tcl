@@ -52,6 +52,29 @@ switch $kind {
     }
     puts "Fault: $swapped cells swapped to SLVT"
   }
+  passthrough {
+    # Swap two first-stage pass-through flops, far apart along the north rows
+    set names {}
+    foreach bit {20 260} {
+      set net [[$block findBTerm "cam_npu_in\[$bit\]"] getNet]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend names [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $names] != 2} {
+      error "pass-through flops of bits 20 and 260 not found"
+    }
+    lassign $names first second
+    set first_location [$first getLocation]
+    set first_orient [$first getOrient]
+    $first setOrient [$second getOrient]
+    $first setLocation {*}[$second getLocation]
+    $second setOrient $first_orient
+    $second setLocation {*}$first_location
+    puts "Fault: [$first getName] and [$second getName] swap places"
+  }
   outline {
     # Stretch the die east by half its width
     set die [$block getDieArea]

@@ -205,6 +205,78 @@ for {set i 0} {$i < 288} {incr i} {
 }
 check "pass-through bit i at one x, bit 0 westmost" [expr {$misaligned == 0}] "$misaligned bits out of order or line"
 
+# Pass-through stages in their rows, each bit under its pin
+# A stage's flop is found from its port through any buffers.
+proc passthrough_flop {port pin} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $name eq $pin} {
+        return $inst
+      }
+      if {[string match BUF* $master]} {
+        if {$pin eq "D" && $name eq "A"} {
+          set next [[$inst findITerm Y] getNet]
+        } elseif {$pin eq "QN" && $name eq "Y"} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    if {$next eq {} || $next eq "NULL"} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+set row_ys {}
+foreach row [$block getRows] {
+  lappend row_ys [[$row getBBox] yMin]
+}
+set row_ys [lsort -integer -unique $row_ys]
+set north_floor [lindex $row_ys end-[expr {$passthrough_rows - 1}]]
+set south_ceiling [lindex $row_ys [expr {$passthrough_rows - 1}]]
+set tolerance [expr {round($passthrough_column_tolerance * $dbu)}]
+foreach {port pin edge} {cam_npu_in D north cam_npu_out QN south} {
+  set missing 0
+  set off_row 0
+  set off_column 0
+  set out_of_order 0
+  set worst 0
+  set last_x {}
+  for {set i 0} {$i < 288} {incr i} {
+    set inst [passthrough_flop "$port\[$i\]" $pin]
+    if {$inst eq {}} {
+      incr missing
+      continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {($edge eq "north" && $y < $north_floor) || ($edge eq "south" && $y > $south_ceiling)} {
+      incr off_row
+    }
+    set pin_box [lindex [[$block findBTerm "$port\[$i\]"] getBPins] 0]
+    set pin_x [expr {([[$pin_box getBBox] xMin] + [[$pin_box getBBox] xMax]) / 2}]
+    set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $tolerance} {
+      incr off_column
+    }
+    if {[dict exists $last_x $y] && [$box xMin] < [dict get $last_x $y]} {
+      incr out_of_order
+    }
+    dict set last_x $y [$box xMin]
+  }
+  check "$port flops in the $passthrough_rows $edge rows, within $passthrough_column_tolerance um of their pins, in bit order" \
+    [expr {$missing + $off_row + $off_column + $out_of_order == 0}] \
+    [format "%d not found, %d off the rows, %d off the column, %d out of order, worst offset %.1f um" \
+      $missing $off_row $off_column $out_of_order [microns $worst]]
+}
+
 # Layers
 set tech [ord::get_db_tech]
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
