@@ -1,6 +1,7 @@
 # Clock tree of market_pag
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_db $build/4_repair.odb
 source [file join [file dirname [info script]] liberty.tcl]
@@ -35,6 +36,72 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
     -buffer_name ${suffix}_buffer -net_name ${suffix}_net
 }
+
+# Clone each clock gate whose registers spread beyond one cluster
+# One gate per enable drove registers up to 130 um apart, whose leaves broke
+# the clock slew limit (run 09). A gate's registers are halved across their
+# longer side until each group spans at most 30 um, and every group gets a
+# gate of its own at its centre, on the same clock, enable and test enable.
+proc split_sinks {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_sinks [lrange $sorted $half end] $span]]
+}
+set gate_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gates 0
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [split_sinks $sinks $gate_span]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      [$target findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+    $target setLocation $x $y
+    $target setPlacementStatus PLACED
+    incr index
+  }
+  incr gates
+}
+puts "Clock: $gates clock gates, $clones clones added for registers over [expr {$gate_span / [$block getDbUnitsPerMicron]}] um apart"
+
 source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
 repair_design
@@ -166,6 +233,10 @@ read_constraints constraints/func.sdc
 source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
 report_clock_summary cts
+
+# Stitch the chains again by clock arrival before hold repair
+order_scan_chains $scan_chains 10 fast
+estimate_parasitics -placement
 write_db $build/5_cts_tree.odb
 
 # Repair hold at the fast corner and setup at the slow one
@@ -178,7 +249,10 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 # -25.8 ps left; with them it met hold with 9,872. Setup repair must not
 # see them, or it swaps slow HB cells in for buffers on setup paths.
 unset_dont_use {HB*}
-set hold_margin 10
+# The margin is 5 ps, as in the ECO rounds. At 10 ps, 5,282 of the 6,519
+# scan inputs below it after the tree were met already, by 0 to 10 ps, and
+# each would have taken a buffer.
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
 set_dont_use {HB*}
 global_connect
@@ -188,5 +262,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary cts
 report_vt_share
+report_hold_buffers cts
 
 write_db $build/5_cts.odb

@@ -18,4 +18,5 @@ extract_routed_parasitics $build/6_final.spef
 report_timing_summary final
 report_clock_summary final
 report_vt_share
+report_hold_buffers final
 report_design_area

@@ -33,7 +33,10 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization 70
 # -25.8 ps left; with them it met hold with 9,872. Setup repair must not
 # see them, or it swaps slow HB cells in for buffers on setup paths.
 unset_dont_use {HB*}
-set hold_margin 10
+# The margin is 5 ps, as in the ECO rounds. At 10 ps, 5,282 of the 6,519
+# scan inputs below it after the tree were met already, by 0 to 10 ps, and
+# each would have taken a buffer.
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -max_buffer_percent 20
 set_dont_use {HB*}
 global_connect
@@ -46,5 +49,6 @@ estimate_parasitics -global_routing
 report_timing_summary groute
 report_clock_summary groute
 report_vt_share
+report_hold_buffers groute
 
 write_db $build/5_groute.odb

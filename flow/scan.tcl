@@ -152,3 +152,138 @@ proc stitch_scan_chains {chains} {
   puts "Scan: stitched $count flops into $chains chains"
 }
 
+
+# Stitch the chains again in order of clock arrival
+# Most hold buffers sat on scan hops between clock leaves far apart in
+# arrival (run 09: about 8,500 of 10,000). In each band the flops are grouped
+# by clock leaf, and the leaves are cut into windows of arrival and walked
+# from the latest window down, snaking west and east within a window. Within
+# a leaf the flops run from the latest to the earliest, so no hop inside a
+# leaf reaches a flop clocked later than the one that launched it. The bands,
+# and so the chain lengths, are those of the first stitching.
+proc order_scan_chains {chains window corner} {
+  set block [ord::get_db_block]
+
+  # Read each scan flop's clock arrival
+  set arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[string match SDFHx* [[$inst getMaster] getName]]} {
+      dict set arrival $inst [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFHx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![dict exists $arrival $inst]} {
+      error "scan flop [$inst getName] has no clock arrival"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y [dict get $arrival $inst] [[$inst findITerm CLK] getNet]]
+  }
+  set count [llength $flops]
+  set by_height [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+
+  # Take every scan input off its net
+  set old_nets {}
+  foreach entry $flops {
+    set si [[lindex $entry 0] findITerm SI]
+    dict set old_nets [$si getNet] 1
+    $si disconnect
+  }
+
+  set report [open $::build/reports/scan_chains.txt w]
+  set window_count 0
+  for {set i 0} {$i < $chains} {incr i} {
+    set first [expr {$i * $count / $chains}]
+    set last [expr {($i + 1) * $count / $chains - 1}]
+    set band [lrange $by_height $first $last]
+
+    # Group by clock leaf, latest flop first within a leaf
+    set leaves {}
+    foreach entry $band {
+      dict lappend leaves [lindex $entry 4] $entry
+    }
+    set windows {}
+    dict for {net members} $leaves {
+      set members [lsort -real -decreasing -index 3 $members]
+      set mean [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 3}]] / [llength $members]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+      dict lappend windows [expr {int(floor($mean / $window))}] [list $x $members]
+    }
+
+    # Walk the windows from the latest, snaking by leaf within a window
+    set chain {}
+    set east 1
+    foreach key [lsort -integer -decreasing [dict keys $windows]] {
+      if {$east} {
+        set groups [lsort -real -index 0 [dict get $windows $key]]
+      } else {
+        set groups [lsort -real -decreasing -index 0 [dict get $windows $key]]
+      }
+      foreach group $groups {
+        lappend chain {*}[lindex $group 1]
+      }
+      set east [expr {!$east}]
+    }
+
+    # Link the scan_in gate, the flops in order and the scan_out gate
+    set in_gate [$block findInst "scan_in_gate_$i"]
+    set out_gate [$block findInst "scan_out_gate_$i"]
+    if {$in_gate eq "NULL" || $out_gate eq "NULL"} {
+      error "chain $i has no scan_in or scan_out gate"
+    }
+    set previous [[$in_gate findITerm Y] getNet]
+    foreach entry $chain {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    incr window_count [dict size $windows]
+    set tail_input [$out_gate findITerm A]
+    dict set old_nets [$tail_input getNet] 1
+    $tail_input disconnect
+    $tail_input connect $previous
+    puts $report [format "chain %d: %d flops, from %s to %s, arrival %.1f to %.1f ps at %s" $i \
+      [llength $chain] [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName] \
+      [lindex $chain 0 3] [lindex $chain end 3] $corner]
+    foreach entry $chain {
+      puts $report [format "  %s %.1f" [[lindex $entry 0] getName] [lindex $entry 3]]
+    }
+  }
+  close $report
+
+  # Remove the buffers left without loads on the old scan nets
+  set removed 0
+  set nets [dict keys $old_nets]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads > 0 || $driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      lappend next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set nets $next
+  }
+  puts "Scan: stitched $count flops again in $window_count windows of $window ps at $corner,\
+    $removed unloaded buffers removed"
+}

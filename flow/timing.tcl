@@ -91,7 +91,98 @@ proc extract_routed_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
+  read_routed_parasitics $spef
+}
+
+# Read one SPEF for both corners
+# The kit has one set of extraction rules.
+proc read_routed_parasitics {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Lock the placed cells, noting each one's master
+proc lock_placed_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst [[$inst getMaster] getName]]
+    }
+  }
+  return $locked
+}
+
+# Legalize new and resized cells around the locked ones, then free them
+# A cell swapped to another threshold flavour keeps its footprint, so it
+# stays where it is. Returns the number of such swaps.
+proc legalize_around_locked {locked} {
+  set swapped 0
+  foreach entry $locked {
+    lassign $entry inst master
+    set now [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $now {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      $inst setPlacementStatus PLACED
+    } elseif {$now ne $master} {
+      incr swapped
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $swapped
+}
+
+# Fail when the detailed router leaves markers in its report
+proc check_route_markers {report} {
+  if {![file readable $report]} {
+    error "no router report $report"
+  }
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  if {$markers > 0} {
+    error "detailed routing left $markers markers, listed in $report"
+  }
+  puts "Route: no marker left in $report"
+}
+
+# Count the hold buffers, split by what they finally feed
+# A buffer is counted for scan when its chain of buffers ends on a scan input.
+proc report_hold_buffers {stage} {
+  set scan 0
+  set functional 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$|_hold$} $name]} {
+      continue
+    }
+    set pending [list [[$inst findITerm Y] getNet]]
+    set to_scan 0
+    while {[llength $pending] > 0 && !$to_scan} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set to_scan 1
+        } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend pending [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    if {$to_scan} {
+      incr scan
+    } else {
+      incr functional
+    }
+  }
+  puts "Timing: $stage: [expr {$scan + $functional}] hold buffers, $functional on functional paths, $scan on scan paths"
 }
