@@ -329,7 +329,11 @@ Clocks, reset and test
 ``clk`` is the only clock. Flip-flops that an enable holds for more than a
 few cycles sit behind clock gates (``ICGx1`` in the wrapper
 ``market_pag_clock_gate``), whose test enable is ``scan_en``. Every
-flip-flop has a synchronous reset or none.
+flip-flop has a synchronous reset or none. Before the clock tree is built,
+the flow clones each gate whose flip-flops lie more than 30 um apart: the
+flip-flops are halved across their longer side until each group spans at
+most 30 um, and each group gets its own gate at its centre, on the same
+enable. The port registers are never gated.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
 and a two-stage tree, replicated for each group of units, resets the rest.
@@ -370,9 +374,14 @@ exactly 16 cycles.
 Scan
 ~~~~
 
-Every flip-flop is on one of 16 scan chains, stitched by location after
-placement. The kit's scan flip-flop has only an inverted output, so chains
-invert. Each chain enters from ``scan_in[i]`` on the west edge and leaves on
+Every flip-flop is on one of 16 scan chains. The chains are stitched by
+location after placement, in 16 bands from south to north, and stitched
+again after the clock tree: within its band, each chain takes the clock
+leaves in windows of 10 ps of arrival at the fast corner, from the latest
+window down, and runs through each leaf from its latest flip-flop to its
+earliest. A shift hop then rarely reaches a flip-flop clocked later than the
+one that launched it, which keeps hold buffers off most hops. The kit's scan
+flip-flop has only an inverted output, so chains invert. Each chain enters from ``scan_in[i]`` on the west edge and leaves on
 ``scan_out[i]`` on the east edge through an AND gate with ``scan_en`` at each
 end, so that in ``func`` mode both ports are constant and their 2 ns budgets
 never meet the 1 ns functional paths. In ``shift`` mode ``scan_en`` is 1 by
@@ -429,14 +438,21 @@ table, the interpolator and the lane. The two bank columns face a central
 network corridor holding the row sorter (west part), the merger (middle),
 the scheduler and bank ports, and the reducer (east part). The east strip
 holds the stream-out. The pass-through bus enters on the north edge, bit 0
-westmost, and leaves on the south edge at the same x. Its first stage sits
-in rows along the north edge under its pins and its second along the south
-edge above its pins, and it crosses the corridor on M7 between them.
+westmost, and leaves on the south edge at the same x. Its first stage is
+fixed in the three rows along the north edge under its pins and its second
+in the three rows along the south edge above its pins, before global
+placement: bit i takes row i mod 3 at its pin's x, pushed east past taps,
+the pose table's keep-out and the bit before it in that row, so each row
+keeps the bit order. The floorplan check fails a flip-flop that leaves its
+rows or lies more than 10 um from its pin's x. The crossing from the first
+stage to the second is one 1 ns path of about 150 um, buffered by the
+electrical repair.
 
 Each bank column stacks four banks of 33.6 um, which sets the core height
-near 142 um. The starting utilization is 46%, and the outline is resized
-from the first synthesis; its aspect stays between 1:1 and 1.3:1 with
-east-west the longer side. Signals use M1 to M7; M8 and M9 carry power, and
+near 142 um. The starting utilization is 46%. The outline was sized from
+the first synthesis and is frozen in the flow's settings at RTL freeze (see
+below); its aspect stays between 1:1 and 1.3:1 with east-west the longer
+side. Signals use M1 to M7; M8 and M9 carry power, and
 the supply pins are on M9. The static drop is at most 2% on each rail, with
 2.5 mW in each bank and 1.0 mW in the pose table.
 
