@@ -16,7 +16,7 @@ export W
 endif
 
 OPENROAD := openroad -no_init -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Stream|Check|Error|ERROR|\[ERROR)' || true; }
+PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Route|Stream|Check|Error|ERROR|\[ERROR)' || true; }
 
 .PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench formal-compare-bit0 signoff-bench signoff-early test-w4 ci clean FORCE
 all: place
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/4_repair.key
 # Clock tree, with hold and setup repair
 cts: $(FLOW_BUILD)/5_cts.odb
 $(FLOW_BUILD)/5_cts.key: $(FLOW_BUILD)/4_repair.odb FORCE
-	$(call input_key,flow/cts.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/cts.tcl flow/scan.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.key
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -91,7 +91,7 @@ $(FLOW_BUILD)/5_groute.odb: $(FLOW_BUILD)/5_groute.key
 # Detailed routing and fill
 route: $(FLOW_BUILD)/6_route.odb
 $(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_groute.odb FORCE
-	$(call input_key,flow/droute.tcl flow/fill.tcl flow/settings.tcl $<,$(FLOW_HOME))
+	$(call input_key,flow/droute.tcl flow/fill.tcl flow/timing.tcl flow/settings.tcl $<,$(FLOW_HOME))
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
 	$(call run_stage,6_route,$(OPENROAD) flow/droute.tcl)
 
@@ -105,7 +105,7 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.key
 # Second ECO round on the rerouted wires: flavour swaps, slew and hold
 eco2: $(FLOW_BUILD)/6_eco2.odb
 $(FLOW_BUILD)/6_eco2.key: $(FLOW_BUILD)/6_eco.odb FORCE
-	$(call input_key,flow/eco2.tcl flow/fill.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/eco2.tcl flow/eco2_route.tcl flow/fill.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/6_eco2.odb: $(FLOW_BUILD)/6_eco2.key
 	$(call run_stage,6_eco2,$(OPENROAD) flow/eco2.tcl)
 
@@ -164,5 +164,8 @@ clean:
 
 # The project's own checks beside sign-off
 include scripts/checks.mk
+
+# Layout picture by unit
+include scripts/picture.mk
 
 FORCE:

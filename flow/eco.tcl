@@ -19,13 +19,7 @@ set block [ord::get_db_block]
 
 # Lock the placed cells, so that only new and resized cells move
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [list $inst [[$inst getMaster] getName]]
-  }
-}
+set locked [lock_placed_cells]
 
 # Start the router's incremental mode
 global_route -start_incremental
@@ -42,18 +36,7 @@ unset_dont_use {HB*}
 repair_timing -hold -hold_margin 5 -max_utilization 75
 set_dont_use {HB*}
 # Legalize new and resized cells around the locked ones
-foreach entry $locked {
-  lassign $entry inst master
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-detailed_placement
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_around_locked $locked
 
 # Take the wires off every signal net
 # With only the changed nets' wires removed, the detailed router found 77
@@ -74,6 +57,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
   -verbose 1
+check_route_markers $build/reports/eco_drc.rpt
 source [file join [file dirname [info script]] fill.tcl]
 
 write_db $build/6_eco.odb

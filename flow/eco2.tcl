@@ -13,9 +13,7 @@ source $platform/setRC.tcl
 # Time the rerouted wires at both corners
 # The first round's SPEF is read, since extraction here would drop the
 # router's patches from wires that this round keeps.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco.spef
-}
+read_routed_parasitics $build/6_eco.spef
 report_timing_summary eco2_before
 
 set block [ord::get_db_block]
@@ -39,14 +37,10 @@ foreach net [$block getNets] {
 # Note every cell's master and place, and lock the placed cells
 remove_fillers
 set before {}
-set locked {}
 foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
+set locked [lock_placed_cells]
 
 # Start the router's incremental mode
 # Outside it, the global router's watch on the database crashed on the first
@@ -64,9 +58,10 @@ global_route -start_incremental
 # Put a delay cell in front of each hold endpoint left
 # repair_design and repair_timing -hold stopped at once on this database
 # (RSZ-0074, a stale global route on a net that no edit touched), so hold is
-# mended pin by pin. One HB4xp67 adds about 40 ps at the fast corner, well
-# over the misses left after the reroute of run 08 (at most 11 ps), and it
-# goes only where the pin's setup slack leaves room.
+# mended pin by pin. One HB4xp67 takes 34 to 45 ps at the fast corner in the
+# kit's table (RVT, slews of 5 to 20 ps, loads of 0.36 to 1.44 fF), well over
+# the misses left after the reroute of run 08 (at most 11 ps), and it goes
+# only where the pin's setup slack leaves room.
 # The names are taken first, since an edit frees the found paths.
 set hold_margin 5
 set names {}
@@ -93,27 +88,8 @@ foreach name $names {
 puts "Timing: eco2: $mended hold endpoints mended with a delay cell"
 
 # Legalize new and resized cells around the locked ones
-# A flavour swap keeps the cell's layout, so only other resized cells move.
-proc base_cell {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} $master {}
-}
-set swapped 0
-foreach inst $locked {
-  set master [[$inst getMaster] getName]
-  set old_master [lindex [dict get $before $inst] 0]
-  if {[base_cell $master] ne [base_cell $old_master]} {
-    $inst setPlacementStatus PLACED
-  } elseif {$master ne $old_master} {
-    incr swapped
-  }
-}
+set swapped [legalize_around_locked $locked]
 puts "Timing: eco2: $swapped cells swapped to another threshold flavour"
-global_connect
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Take the wires off every net of a new, swapped, resized or moved cell
 # The global router gives each of those nets a new guide, which a kept wire
@@ -203,22 +179,34 @@ dict for {net kept} $guides {
 }
 puts "Timing: eco2: routes of $restored nets restored"
 
-# Route the changed nets and fill the rows again
-# The router can stop on a pin of an untouched net that has lost its access
-# point beside a new cell (DRT-1231). That net's wire is then taken off too
-# and the routing run again.
+# Route the changed nets, each attempt in a session of its own
+# A second detailed_route in one session starts from the first one's state:
+# in run 09 the retry after DRT-1231 carried 74 markers through 60
+# iterations that were in neither the database nor the GDS. When the router
+# stops on a pin of an untouched net that has lost its access point beside a
+# new cell (DRT-1231), that net's wire is taken off here and a new session
+# routes again.
+set edited $build/6_eco2_edited.odb
+set route_script [file join [file dirname [info script]] eco2_route.tcl]
 for {set attempt 1} {1} {incr attempt} {
+  write_db $edited
+  set log $build/logs/6_eco2_route_$attempt.log
+  puts "Route: eco2: attempt $attempt, log in $log"
   set failed [catch {
-    tee -variable route_log [list detailed_route \
-      -output_drc $build/reports/eco2_drc.rpt \
-      -verbose 1]
+    exec env ROUTE_DB=$edited openroad -no_init -no_splash -exit $route_script >& $log
   } message]
+  set handle [open $log]
+  set route_log [read $handle]
+  close $handle
+  foreach line [regexp -all -inline -line {^(?:Route:|\[INFO DRT-0199\]).*$} $route_log] {
+    puts $line
+  }
   if {!$failed} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {$attempt == 4 || [llength $pins] == 0} {
-    error "detailed routing failed: $message"
+    error "detailed routing failed in attempt $attempt, see $log: $message"
   }
   foreach {line pin} $pins {
     set split [string last / $pin]
@@ -227,9 +215,6 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "Timing: eco2: routing attempt $attempt stopped at $pin, net [$net getName] to route again"
+    puts "Route: eco2: attempt $attempt stopped at $pin, net [$net getName] to route again"
   }
 }
-source [file join [file dirname [info script]] fill.tcl]
-
-write_db $build/6_eco2.odb
