@@ -67,6 +67,8 @@ switch $kind {
       error "pass-through flops of bits 20 and 260 not found"
     }
     lassign $names first second
+    $first setPlacementStatus PLACED
+    $second setPlacementStatus PLACED
     set first_location [$first getLocation]
     set first_orient [$first getOrient]
     $first setOrient [$second getOrient]
