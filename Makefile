@@ -168,4 +168,7 @@ include scripts/checks.mk
 # Layout picture by unit
 include scripts/picture.mk
 
+# Network path report on the routed design
+include scripts/network.mk
+
 FORCE:

@@ -40,8 +40,9 @@ stays high with its beat unchanged until the beat transfers, except at
 reset. ``vx_tready`` may fall in any cycle, for a single cycle or longer.
 
 ``cam_npu_out`` equals ``cam_npu_in`` delayed by exactly two rising edges
-of ``clk``, in every mode and throughout reset. The block does not look at
-the bus.
+of ``clk`` in functional operation and throughout reset. The block does not
+look at the bus. Both stages are scan flip-flops, so while ``scan_en`` is
+high ``cam_npu_out`` carries scan chain data instead.
 
 Point stream beats
 ------------------
