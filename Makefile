@@ -171,4 +171,7 @@ include scripts/picture.mk
 # Network path report on the routed design
 include scripts/network.mk
 
+# Hand-off views from the final database
+include scripts/views.mk
+
 FORCE:
