@@ -471,3 +471,25 @@ die of 190.134 x 159.300 um (aspect 1.19), which the layout keeps.
 
 From freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and coverage is checked at every landing.
+
+Size
+----
+
+The plan's estimate of about 50,000 placed cells was low. Synthesis gives
+76,232 cells, 16,699 of them flip-flops and 161 clock gates, and the
+routed design of run 10 (commit 4a23d2a) holds 83,579, under the ceiling of
+100,000:
+
+==============================  =========
+placed cells                    run 10
+==============================  =========
+logic                           57,514
+scan flip-flops                 16,699
+scan gates and buffers          49
+clock tree (643 clock gates)    3,626
+hold buffers                    1,592
+repair and port buffers         4,099
+total                           83,579
+==============================  =========
+
+Taps, fill and the nine macros are not counted.

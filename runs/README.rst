@@ -108,3 +108,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 89,464 cells, 14,078 um2
      - ``09_second_eco.rst``
+   * - 10
+     - 4a23d2a
+     - clean clone to GDS at one commit, whole sign-off run: SIGNOFF FAIL on a stale pending row and record only, clock slew open on 3 pins
+     - +0.4
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 83,579 cells, 13,869 um2, 1,592 hold buffers
+     - ``10_closure.rst``

@@ -9,86 +9,87 @@ It is one flat hard macro, `market_pag`, in ASAP7 at 1.0 GHz, with nine SRAM
 macros (one 64x64 pose table and eight 128x64 tile banks). A 288-bit
 camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
-![Routed layout: M4 (green), M6 (red) and M7 (blue) over the whole die, with the pose table in the north-west corner and the two bank columns facing the network corridor](doc/layout_routed.png)
+![Standard cells of run 10's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
 
-Routed layout of run 09, drawn by `scripts/gds_picture.py`
-from the streamed GDS: M4 green, M6 red, M7 blue. The placed layout of run 03
-is in `doc/layout_placed.png`.
+Routed layout of run 10, drawn by `scripts/unit_picture.tcl` and
+`scripts/unit_picture.py` (`make picture`) from the final database:
+standard cells coloured by top-level unit, the flow's own cells in greys,
+the SRAM macros outlined. The pass-through flip-flops form the rows along
+the north and south edges.
 
 ## Status
 
-The design is not signed off. Run 09 rebuilt every stage with one `make
-signoff` in a clean clone: stages through detailed routing at commit
-6d41a58, the first ECO round at 3cee1ce and the second at 7a8f936 (the
-clone was brought forward while it ran, before each of those stages
-started). Its whole `signoff run` ends in SIGNOFF FAIL with 24 checks
-passed. Slack and IR drop now pass, and their failures are only the
-pending rows that no longer have a miss under them (removed since). Two
-checks stay open, each in `signoff/pending` with its figure: one slew pin
-and clock slew on ten pins. `record` failed because setup slack moved from
-run 08's figure, and `runs/signoff.csv` was then renewed with `--record`.
-The figures below come from run 09 unless the row names another.
+The design is not signed off. Run 10 rebuilt every stage with one `make
+signoff` in a clean clone of commit 4a23d2a, untouched while it ran, and
+its whole `signoff run` ends in SIGNOFF FAIL with 26 checks passed. One
+check is open: clock slew at TT on 3 of 16,699 clock pins (81.5 ps against
+60), on flip-flops left on an upper tree net. The two other failures are
+bookkeeping: `electrical` failed only on the pending row for run 09's slew
+pin, which run 10 fixed (the row is removed), and `record` on the power
+figure, which moved from 110.1 to 116.1 mW (`runs/signoff.csv` was renewed
+with `--record` on run 10's database). The own clock check misses its
+insertion and port-register spread aims after three attempts, and stays
+listed. The figures below come from run 10 unless the row names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +0.4 ps at SS; hold +2.8 ps at FF, +15.1 ps at SS | sign-off slack |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +0.4 ps at SS; hold +5.0 ps at FF, +16.7 ps at SS | sign-off slack |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
-| testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass | sign-off bench, gatesim |
+| testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass; the all-ones start (`tb/run.sh w8_ones`) passes | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is shown harmless by `make formal-compare-bit0`, under two power-up assumptions | sign-off mutants, `formal/compare_bit0` |
 | coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
 | equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | sign-off equiv, rtl |
-| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 89,464 placed, about 10,000 of them hold buffers (mostly on scan paths, count of run 08) | sign-off size, placement |
-| SLVT share | at most 25% of cells | 0.7% | `make check-slvt`, final stage |
-| outline aspect | 1:1 to 1.3:1 | 1.194 (die 190.1 x 159.3 um) | sign-off goals, `make check-outline` |
-| starting utilization | 46% | 46.0% from synthesis; 58.0% routed | `make check-utilization`, sign-off placement |
-| clock insertion | about 300 ps | 359 ps mean at SS; 462 ps latest at SS, 280 ps at FF | sign-off clocks, `make check-clock-tree`, open |
-| port-register skew | within 30 ps of the mean | sign-off's rule passes (35 ps, limit 50); own spread 53.6 ps (SS), 41.4 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | 70.9 ps on 10 pins | sign-off clocks, open |
-| slew, capacitance, fanout | Liberty's and the SDC's | 1 pin over the slew limit at SS (0.325 ns, limit 0.32); every port buffered | sign-off electrical, open |
-| IR drop | at most 2% | 1.31% (VDD), 1.01% (VSS) | sign-off ir |
-| routing, DRC, LVS | no marker, no open or short | pass; DRC only in the stock classes | sign-off routing, drc, lvs |
-| scan | full scan, 16 chains | every flip-flop on one of 16 chains; shift through all 16 passes | `make check-scan-shift` |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,579 placed: 57,514 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,626 clock tree cells (643 of them clock gates), 1,592 hold buffers, 4,099 repair and port buffers | sign-off size, placement; `report_hold_buffers` |
+| SLVT share | at most 25% of cells | 1.0% | `make check-slvt`, final stage |
+| outline | 190.134 x 159.300 um, aspect 1:1 to 1.3:1 | 30,288 um2, aspect 1.194 | sign-off goals, `make check-outline` |
+| starting utilization | 46% | 46.0% from synthesis; 57.3% routed | `make check-utilization`, sign-off placement |
+| clock insertion | about 300 ps | 334 ps mean at SS; 470.1 ps latest at SS, 282.6 ps at FF | sign-off clocks, `make check-clock-tree`, open |
+| port-register skew | within 30 ps of the mean | sign-off's rule passes (43.6 ps at SS, limit 50); own spread 72.6 ps (SS), 58.2 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | 81.5 ps on 3 pins | sign-off clocks, open |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass; worst slew 0.264 ns at SS (limit 0.32); every port buffered | sign-off electrical |
+| pass-through rows | first stage along the north edge, second along the south | every flip-flop in its three rows, within 10 um of its pin, in bit order | `make check-floorplan` |
+| IR drop | at most 2% | 1.38% (VDD), 1.01% (VSS) | sign-off ir |
+| routing, DRC, LVS | no marker, no open or short | pass; the router's own reports end with no marker in every routing stage; DRC only in the stock classes | sign-off routing, drc, lvs; `check_route_markers` |
+| scan | full scan, 16 chains | every flip-flop on one of 16 chains of 1,043 or 1,044; shift through all 16 passes | `make check-scan-shift` |
 | reset | no control output unknown after reset | pass | `make check-reset-outputs` |
-| power | reported | 110 mW on the workload, about 71 mW of it the SRAMs' estimate | sign-off power |
+| power | reported | 116.1 mW on the workload, about 71 mW of it the SRAMs' estimate | sign-off power |
 
 Figures that rest on the SRAMs' typical-only views (paths through them,
 their power and the IR drop) are estimates.
 
-RTL freeze is declared from commit 22afc8d, after run 07:
-the one RTL change that the whole run's checks called for has landed, and
-the misses left are answered in the flow and the power grid. The die is
-190.134 x 159.300 um (core 185.814 x 154.980 um), from the 46% starting
-utilization. From here an RTL change needs a reason from a report, a review
-or a failing test, and coverage runs in CI.
+RTL freeze is declared from commit 22afc8d, after run 07. Since then the
+only RTL change gates the bank and pose-table wrappers' assertions by their
+unit's reset (reason: the all-ones start stopped on them at the first edge);
+it changes no synthesized logic. The die is frozen in `flow/settings.tcl` at
+190.134 x 159.300 um (core 185.814 x 154.980 um), the outline that the 46%
+starting utilization gave at freeze.
 
 Closed: the specification, interface specification and review table; the
 reference model; the full-size RTL at W = 8 (W = 4 builds and passes the
 testbench); the testbench; constraints for both modes; the flow from
 synthesis through placement, clock tree, global and detailed routing, fill,
-two ECO rounds, extraction and GDS; setup and hold slack; IR drop; the
-project's own checks (`make checks`); CI.
+two ECO rounds, extraction and GDS; setup and hold slack; signal slew; IR
+drop; the pass-through rows; router markers; the project's own checks
+except the clock tree's; CI; the network path report (`make
+network-report`, `doc/network_report.rst`) and the hand-off views (`make
+views`, with their own check `make check-views`).
 
-Open (each in `signoff/pending` where sign-off judges it):
-- One slew pin at SS on a pass-through output buffer (finding R9). Placement
-  leaves much of the second pass-through stage by the north edge, against
-  the floorplan's rows along the south edge (169 of 288 flip-flops in run
-  08), so some output nets cross the die.
-- Clock slew on ten pins of merge-queue head registers, whose gated leaves
-  spread across the corridor.
-- Clock insertion and port-register spread over their aims, by the own
-  check. The tree builder makes separate trees for the 160 clock gates and
-  for the registers, so hold repair adds about 10,000 hold buffers, most on
-  scan paths between branches.
-- After the second ECO round the detailed router's own report lists 74
-  markers (44 of them shorts) on rerouted nets, while sign-off's routing
-  (0 shorts, 0 router violations), drc and lvs checks pass. The markers have
-  not been examined one by one.
+Open (each in `signoff/pending` where it is judged):
+- Clock slew at TT on 3 pins. A merge-queue flip-flop was left on the net
+  of a level-4 tree buffer (`clknet_4_3_0_clk_regs`), whose BUFx12 drives
+  six leaf buffers and a macro clock buffer over 33 x 27 um.
+- Clock insertion (470.1 ps at SS against about 300) and port-register
+  spread (72.6 ps at SS, 58.2 at FF, against 30), by the own check. Three
+  attempts missed them (runs 06, 09 and 10). Gated registers sit behind
+  about six tree levels, their gate and two levels of the gate's own tree.
+  The second pass-through stage, along the south edge, is the latest of the
+  port registers.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- The assertions in the bank and pose-table wrappers are not gated by
-  reset, so an RTL simulation from an all-ones start stops on them at the
-  first edge.
+- The release (issue of the views from a tagged commit and its one-piece
+  rerun) has not been made. The views were built and checked on run 09's
+  database only.
 
 ## Tools
 
@@ -121,6 +122,12 @@ each own check failing on a deliberate bad input.
 
 `make formal-compare-bit0` runs the proof that the one surviving mutant
 changes no output (`formal/compare_bit0`, about three minutes).
+
+After a routed build, `make network-report` reports the twenty worst
+network paths with their wire and cell delay, `make views` writes the
+hand-off views (GDS, LEF abstract, Liberty for each corner, netlists, SPEF
+and SDC) into the build folder, `make check-views` compares them, and `make
+picture` draws `doc/layout_units.png`.
 
 ## Layout of the repository
 
