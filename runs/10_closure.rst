@@ -142,6 +142,10 @@ the south edge is now the latest port register, which widened the own
 spread to 72.6 ps; sign-off's rule still passes at 43.6 ps against 50.
 This is the third attempt on the own check's aims, which stay listed.
 
-Not run: the fast-corner timing of the views and ``make views`` on run
-10's database were not part of this run, and the release of issue 10 was
-not made.
+After the run, ``make views`` and ``make check-views`` (scripts of commit
+17a898f) were run on run 10's final database, and the check passed: 893
+signal pins agree across the LEF, the three Liberty models, both netlists,
+the SPEF and both SDCs, and the LEF outline matches the GDS. The Liberty
+models give 429.4, 321.3 and 261.5 ps of clock insertion at SS, TT and FF.
+``make network-report`` was run on it too (``doc/network_report.rst``). The
+release, a tagged commit rebuilt in one piece, was not made.

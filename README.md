@@ -87,9 +87,10 @@ Open (each in `signoff/pending` where it is judged):
   port registers.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- The release (issue of the views from a tagged commit and its one-piece
-  rerun) has not been made. The views were built and checked on run 09's
-  database only.
+- The release (a tagged commit, its one-piece rerun and its views) has not
+  been made. `make views` and `make check-views` were run on run 10's final
+  database after the run, with the scripts of commit 17a898f, and the check
+  passed.
 
 ## Tools
 
