@@ -6,9 +6,12 @@
 suppress_message STA 1212
 suppress_message STA 1111
 
-define_corners slow fast
-set corner_tags {slow SS fast FF}
-foreach {corner tag} $corner_tags {
+# Read the slow and the fast corner, unless the caller names others
+if {![info exists liberty_corners]} {
+  set liberty_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $liberty_corners]
+foreach {corner tag} $liberty_corners {
   foreach vt {L R SL} {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
@@ -17,7 +20,7 @@ foreach {corner tag} $corner_tags {
     }
   }
 
-  # Macros have one typical view, used at both corners
+  # Macros have one typical view, used at every corner
   foreach macro $macros {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }

@@ -151,22 +151,8 @@ if {$view eq "liberty"} {
   if {![dict exists $tags $corner]} {
     error "no corner $corner, expected one of [dict keys $tags]"
   }
-  set tag [dict get $tags $corner]
-  suppress_message STA 1212
-  suppress_message STA 1111
-  define_corners $corner
-  foreach vt {L R SL} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_211120.lib.gz
-    }
-  }
-
-  # Macros have one typical view, used at every corner
-  foreach macro $macros {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+  set liberty_corners [list $corner [dict get $tags $corner]]
+  source [file join [file dirname [info script]] liberty.tcl]
   read_spef -corner $corner $build/6_final.spef
 
   # Read the functional constraints with clk left undriven

@@ -49,7 +49,7 @@ $(VIEW_NETLISTS) &: $(FLOW_BUILD)/views_netlist.key
 # Timing models, one corner per session
 $(VIEW_LIBERTY:$(VIEWS)/$(VIEW_DESIGN)_%.lib=$(FLOW_BUILD)/views_liberty_%.key): \
   $(FLOW_BUILD)/views_liberty_%.key: $(FLOW_BUILD)/views.key FORCE
-	$(call input_key,$(VIEW_SCRIPTS) constraints/*.sdc $<,liberty $*)
+	$(call input_key,$(VIEW_SCRIPTS) flow/liberty.tcl constraints/*.sdc $<,liberty $*)
 $(VIEW_LIBERTY): $(VIEWS)/$(VIEW_DESIGN)_%.lib: $(FLOW_BUILD)/views_liberty_%.key
 	$(call run_stage,views_liberty_$*,VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
 
