@@ -143,7 +143,7 @@ spread to 72.6 ps; sign-off's rule still passes at 43.6 ps against 50.
 This is the third attempt on the own check's aims, which stay listed.
 
 After the run, ``make views`` and ``make check-views`` (scripts of commit
-17a898f) were run on run 10's final database, and the check passed: 893
+17a898f, and again at 35b7b44) were run on run 10's final database, and the check passed: 893
 signal pins agree across the LEF, the three Liberty models, both netlists,
 the SPEF and both SDCs, and the LEF outline matches the GDS. The Liberty
 models give 429.4, 321.3 and 261.5 ps of clock insertion at SS, TT and FF.

@@ -89,8 +89,12 @@ Open (each in `signoff/pending` where it is judged):
   requirements give for W = 4; this build is at W = 8, where the rate is met.
 - The release (a tagged commit, its one-piece rerun and its views) has not
   been made. `make views` and `make check-views` were run on run 10's final
-  database after the run, with the scripts of commit 17a898f, and the check
+  database after the run, with the scripts of commit 35b7b44, and the check
   passed.
+- Since 4a23d2a, the stage scripts changed only in `flow/liberty.tcl`, which
+  now takes its corners from a variable (the same libraries are read). That
+  changes every stage's key, so a rebuild at HEAD reruns every stage; it
+  has not been run.
 
 ## Tools
 
