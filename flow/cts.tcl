@@ -217,10 +217,111 @@ dict for {inst iterms} $macro_pins {
     [expr {$best_distance / 1000.0}]]
 }
 
+# Move registers off trunk nets onto the nearest leaf below
+# The builder leaves a few registers on nets that also drive tree buffers
+# (run 10: a merge-queue register on a level-4 net, whose BUFx12 drove six
+# leaves and a macro clock buffer over 33 x 27 um, broke the clock slew
+# limit at TT). Each goes to the nearest net below the same trunk, through
+# buffers only, that drives registers alone, so its gate stays the same.
+proc clock_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return [[$inst findITerm Y] getNet]
+}
+proc clock_loads {net} {
+  set cells {}
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      lappend cells $inst
+    } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  return [list $cells $registers $others]
+}
+proc leaves_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach cell [lindex [clock_loads $current] 0] {
+      if {![string match BUF* [[$cell getMaster] getName]]} {
+        continue
+      }
+      set below [clock_output $cell]
+      lassign [clock_loads $below] cells registers others
+      if {[llength $cells] > 0} {
+        lappend pending $below
+      } elseif {[llength $others] == 0 && [llength $registers] > 0} {
+        lassign [$cell getLocation] x y
+        lappend leaves [list $below $x $y]
+      }
+    }
+  }
+  return $leaves
+}
+proc trunk_registers {clock_net} {
+  set found {}
+  set pending [list $clock_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lassign [clock_loads $net] cells registers others
+    foreach cell $cells {
+      lappend pending [clock_output $cell]
+    }
+    if {[llength $cells] > 0} {
+      foreach iterm $registers {
+        lappend found [list $iterm $net]
+      }
+    }
+  }
+  return $found
+}
+proc move_trunk_registers {clock_net} {
+  set moved 0
+  foreach item [trunk_registers $clock_net] {
+    lassign $item iterm net
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach leaf [leaves_below $net] {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      puts "Clock: no leaf below [$net getName] for [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "Clock: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+  puts "Clock: $moved registers moved off trunk nets"
+}
+move_trunk_registers $clock_net
+
 # Buffer long clock wires
 # Estimated on M5, the tree left leaves of gated registers spread over up to
 # 140 um, whose routed clock slew reached 90 ps at the typical corner.
 repair_clock_nets -max_wire_length 80
+puts "Clock: [llength [trunk_registers $clock_net]] registers on trunk nets after wire repair"
 
 # Legalize the tree buffers
 detailed_placement
