@@ -333,7 +333,10 @@ flip-flop has a synchronous reset or none. Before the clock tree is built,
 the flow clones each gate whose flip-flops lie more than 30 um apart: the
 flip-flops are halved across their longer side until each group spans at
 most 30 um, and each group gets its own gate at its centre, on the same
-enable. The port registers are never gated.
+enable. The port registers are never gated. After the tree is built, a
+flip-flop that the tree builder left on a net that also drives tree buffers
+is moved onto the nearest leaf below that net, through buffers only, so its
+clock gate stays the same.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
 and a two-stage tree, replicated for each group of units, resets the rest.

@@ -7,7 +7,7 @@ DEMO_DB ?= $(FLOW_BUILD)/4_repair.odb
 CHECKS := build/checks
 
 .PHONY: checks check-scan-shift check-reset-outputs check-slvt check-utilization \
-  check-clock-tree check-outline check-fail-demos
+  check-clock-tree check-outline check-fail-demos count-cells
 
 checks: check-scan-shift check-reset-outputs check-slvt check-utilization check-clock-tree check-outline
 
@@ -31,6 +31,11 @@ check-utilization:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/check_utilization.tcl 2>&1 \
 	  | tee $(CHECKS)/utilization.log
+
+# Placed cells by kind, a report beside the checks
+count-cells:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/count_cells.tcl 2>&1 | tee $(CHECKS)/cells.log
 
 # Insertion delay and port register skew after the clock tree
 check-clock-tree:
