@@ -118,3 +118,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 83,579 cells, 13,869 um2, 1,592 hold buffers
      - ``10_closure.rst``
+   * - 11
+     - e19ba7d
+     - clean clone to GDS at one commit, whole sign-off run: SIGNOFF FAIL on setup (2 endpoints at SS)
+     - -0.9
+     - -0.001
+     - +5.0
+     - 0
+     - 0
+     - 83,465 cells, 1,663 hold buffers
+     - ``11_release.rst``

@@ -9,9 +9,9 @@ It is one flat hard macro, `market_pag`, in ASAP7 at 1.0 GHz, with nine SRAM
 macros (one 64x64 pose table and eight 128x64 tile banks). A 288-bit
 camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
-![Standard cells of run 10's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
+![Standard cells of run 11's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
 
-Routed layout of run 10, drawn by `scripts/unit_picture.tcl` and
+Routed layout of run 11, drawn by `scripts/unit_picture.tcl` and
 `scripts/unit_picture.py` (`make picture`) from the final database:
 standard cells coloured by top-level unit, the flow's own cells in greys,
 the SRAM macros outlined. The pass-through flip-flops form the rows along
@@ -19,17 +19,21 @@ the north and south edges.
 
 ## Status
 
-The design is not signed off. Run 10 rebuilt every stage with one `make
-signoff` in a clean clone of commit 4a23d2a, untouched while it ran, and
-its whole `signoff run` ends in SIGNOFF FAIL with 26 checks passed. One
-check is open: clock slew at TT on 3 of 16,699 clock pins (81.5 ps against
-60), on flip-flops left on an upper tree net. The two other failures are
-bookkeeping: `electrical` failed only on the pending row for run 09's slew
-pin, which run 10 fixed (the row is removed), and `record` on the power
-figure, which moved from 110.1 to 116.1 mW (`runs/signoff.csv` was renewed
-with `--record` on run 10's database). The own clock check misses its
-insertion and port-register spread aims after three attempts, and stays
-listed. The figures below come from run 10 unless the row names another.
+The design is not signed off. Run 11 rebuilt every stage with one `make
+signoff` in a clean clone of commit e19ba7d, untouched while it ran (about
+4 hours to GDS on this machine, against about 2 hours for run 10 on the
+machine before). It moves the registers that the tree builder left on
+trunk nets onto leaves, the cause of run 10's clock slew miss. Its
+`signoff run` fails on `slack`, so its verdict is SIGNOFF FAIL: setup misses by 0.9 ps at
+SS on 2 of 34,710 endpoints (1.0 ps in all), the enable of a clock gate
+clone in the point queue (`u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clone_3/ENA`).
+The checks that had reported by the time this was committed passed
+but for `slack`. `clocks`, `ir`, `routing` and the gate-level bench on the
+final netlist were still running, so run 10's clock slew row stays in
+`signoff/pending` until a run shows it cleared. The own clock check still misses its insertion and port-register
+spread aims (424.6 ps latest at SS, spread 72.1 ps at SS and 56.3 ps at
+FF) and stays listed. Run 11's record (`runs/11_release.rst`) gives its
+figures. The table below still holds run 10's, unless a row names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -76,25 +80,32 @@ network-report`, `doc/network_report.rst`) and the hand-off views (`make
 views`, with their own check `make check-views`).
 
 Open (each in `signoff/pending` where it is judged):
-- Clock slew at TT on 3 pins. A merge-queue flip-flop was left on the net
-  of a level-4 tree buffer (`clknet_4_3_0_clk_regs`), whose BUFx12 drives
-  six leaf buffers and a macro clock buffer over 33 x 27 um.
-- Clock insertion (470.1 ps at SS against about 300) and port-register
-  spread (72.6 ps at SS, 58.2 at FF, against 30), by the own check. Three
-  attempts missed them (runs 06, 09 and 10). Gated registers sit behind
-  about six tree levels, their gate and two levels of the gate's own tree.
-  The second pass-through stage, along the south edge, is the latest of the
-  port registers.
+- Setup at SS in run 11: -0.9 ps on 2 endpoints, both clock-gate enables
+  in the point queue fed from `u_stream_in/u_skid_buffer.main_data[7]`.
+  The second ECO round swapped only 6 cells to faster flavours and did not
+  reach this clock-gating check. A scripted ECO round on the routed
+  database is the next change, followed by a new one-piece run.
+- Clock slew at TT: 81.5 ps on 3 pins in run 10, on registers left on
+  trunk nets. Run 11 moved 2 such registers onto leaves; its `clocks`
+  result was not in when this was committed.
+- Clock insertion (424.6 ps at SS in run 11 against about 300) and
+  port-register spread (72.1 ps at SS, 56.3 at FF, against 30), by the own
+  check. Three attempts missed them (runs 06, 09 and 10). Gated registers
+  sit behind about six tree levels, their gate and two levels of the gate's
+  own tree. The second pass-through stage, along the south edge, is the
+  latest of the port registers.
+- Synthesis is not repeatable in its net names: two runs of the same inputs
+  pair some tie cells with different constant bits, so each rebuild places
+  a slightly different netlist (479, 482 and 483 clock gate clones in three
+  builds). A `sort` after the `splitnets` that follows `abc` gave
+  byte-equal netlists in a probe; it is not in the flow yet.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
 - The release (a tagged commit, its one-piece rerun and its views) has not
-  been made. `make views` and `make check-views` were run on run 10's final
-  database after the run, with the scripts of commit 35b7b44, and the check
-  passed.
-- Since 4a23d2a, the stage scripts changed only in `flow/liberty.tcl`, which
-  now takes its corners from a variable (the same libraries are read). That
-  changes every stage's key, so a rebuild at HEAD reruns every stage; it
-  has not been run.
+  been made, since run 11 is not signed off. `make views` and `make
+  check-views` ran on run 11's final database and the check passed. The
+  integration notes, the network report's analysis and the size table in
+  the specification still give run 10's figures.
 
 ## Tools
 
