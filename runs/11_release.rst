@@ -80,9 +80,18 @@ About 31 minutes into ``signoff run``, every other check that
 had reported passed: lock, size, structure, design, placement, bench,
 crossings, equiv, coverage, lvs, grid, macros, electrical, parasitics,
 corners, drc, mutants, power and rtl. Sign-off's hold slack is +5.0 ps at
-FF and +9.5 ps at SS. ``clocks``, ``ir``, ``routing`` and the gate-level
-bench on the final netlist had not reported when this record was written,
-so whether run 10's clock slew miss is cleared is not known from it.
+FF and +9.5 ps at SS. Later, gatesim (24 of 24), exceptions and constrained passed. ``clocks``
+failed, but no longer on slew: no clock pin is over 60 ps at TT, and the
+check failed on run 10's slew row (nothing fails under it), which is
+removed, and on port skew at SS:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.050878 ns (at most 0.05), u_reset/port_block$_DFF_P_/CLK at 0.3049,
+     mean 0.3558; 2 of 958 port registers over
+
+``ir``, ``routing``, ``record`` and the remaining checks had not reported
+when this record was committed.
 
 ``make -k checks`` passed scan shift (16 chains of 1,043 or 1,044),
 the four-state reset check, the SLVT share (0.9%), utilization (46.00%

@@ -27,10 +27,11 @@ trunk nets onto leaves, the cause of run 10's clock slew miss. Its
 `signoff run` fails on `slack`, so its verdict is SIGNOFF FAIL: setup misses by 0.9 ps at
 SS on 2 of 34,710 endpoints (1.0 ps in all), the enable of a clock gate
 clone in the point queue (`u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clone_3/ENA`).
-The checks that had reported by the time this was committed passed
-but for `slack`. `clocks`, `ir`, `routing` and the gate-level bench on the
-final netlist were still running, so run 10's clock slew row stays in
-`signoff/pending` until a run shows it cleared. The own clock check still misses its insertion and port-register
+Clock slew at TT now passes, so run 10's slew row is removed from
+`signoff/pending`. `clocks` fails on a new item: sign-off's port skew at SS
+is 50.9 ps against 50 on 2 of 958 port registers, the earliest
+`u_reset/port_block` (304.9 ps against a mean of 355.8 ps). The other
+checks that had reported when this was committed passed. The own clock check still misses its insertion and port-register
 spread aims (424.6 ps latest at SS, spread 72.1 ps at SS and 56.3 ps at
 FF) and stays listed. Run 11's record (`runs/11_release.rst`) gives its
 figures. The table below still holds run 10's, unless a row names another.
@@ -50,7 +51,7 @@ figures. The table below still holds run 10's, unless a row names another.
 | starting utilization | 46% | 46.0% from synthesis; 57.3% routed | `make check-utilization`, sign-off placement |
 | clock insertion | about 300 ps | 334 ps mean at SS; 470.1 ps latest at SS, 282.6 ps at FF | sign-off clocks, `make check-clock-tree`, open |
 | port-register skew | within 30 ps of the mean | sign-off's rule passes (43.6 ps at SS, limit 50); own spread 72.6 ps (SS), 58.2 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | 81.5 ps on 3 pins | sign-off clocks, open |
+| clock slew | 60 ps at TT | run 11: no pin over 60 ps (run 10: 81.5 ps on 3 pins) | sign-off clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's | pass; worst slew 0.264 ns at SS (limit 0.32); every port buffered | sign-off electrical |
 | pass-through rows | first stage along the north edge, second along the south | every flip-flop in its three rows, within 10 um of its pin, in bit order | `make check-floorplan` |
 | IR drop | at most 2% | 1.38% (VDD), 1.01% (VSS) | sign-off ir |
@@ -85,9 +86,9 @@ Open (each in `signoff/pending` where it is judged):
   The second ECO round swapped only 6 cells to faster flavours and did not
   reach this clock-gating check. A scripted ECO round on the routed
   database is the next change, followed by a new one-piece run.
-- Clock slew at TT: 81.5 ps on 3 pins in run 10, on registers left on
-  trunk nets. Run 11 moved 2 such registers onto leaves; its `clocks`
-  result was not in when this was committed.
+- Sign-off port skew at SS in run 11: 50.9 ps against 50, on 2 of 958
+  port registers, the earliest being the reset logic's `port_block`
+  (304.9 ps against a mean of 355.8 ps). Run 10 had 43.6 ps.
 - Clock insertion (424.6 ps at SS in run 11 against about 300) and
   port-register spread (72.1 ps at SS, 56.3 at FF, against 30), by the own
   check. Three attempts missed them (runs 06, 09 and 10). Gated registers
