@@ -90,8 +90,12 @@ removed, and on port skew at SS:
    fail port_skew/func/SS/clk: 0.050878 ns (at most 0.05), u_reset/port_block$_DFF_P_/CLK at 0.3049,
      mean 0.3558; 2 of 958 port registers over
 
-``ir``, ``routing``, ``record`` and the remaining checks had not reported
-when this record was committed.
+``ir``, ``routing``, ``goals`` and ``record`` (18 of 18 figures within 2%
+of ``runs/signoff.csv``) passed too, and the run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL market_pag (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``make -k checks`` passed scan shift (16 chains of 1,043 or 1,044),
 the four-state reset check, the SLVT share (0.9%), utilization (46.00%

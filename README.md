@@ -30,8 +30,7 @@ clone in the point queue (`u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clon
 Clock slew at TT now passes, so run 10's slew row is removed from
 `signoff/pending`. `clocks` fails on a new item: sign-off's port skew at SS
 is 50.9 ps against 50 on 2 of 958 port registers, the earliest
-`u_reset/port_block` (304.9 ps against a mean of 355.8 ps). The other
-checks that had reported when this was committed passed. The own clock check still misses its insertion and port-register
+`u_reset/port_block` (304.9 ps against a mean of 355.8 ps). The run ends in `SIGNOFF FAIL ... 27 passed; failed: slack, clocks`. The own clock check still misses its insertion and port-register
 spread aims (424.6 ps latest at SS, spread 72.1 ps at SS and 56.3 ps at
 FF) and stays listed. Run 11's record (`runs/11_release.rst`) gives its
 figures. The table below still holds run 10's, unless a row names another.
