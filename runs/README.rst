@@ -126,5 +126,5 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - +5.0
      - 0
      - 0
-     - 83,465 cells, 1,663 hold buffers
+     - 83,465 cells, 13,860 um2, 1,663 hold buffers
      - ``11_release.rst``

@@ -23,41 +23,44 @@ The design is not signed off. Run 11 rebuilt every stage with one `make
 signoff` in a clean clone of commit e19ba7d, untouched while it ran (about
 4 hours to GDS on this machine, against about 2 hours for run 10 on the
 machine before). It moves the registers that the tree builder left on
-trunk nets onto leaves, the cause of run 10's clock slew miss. Its
-`signoff run` fails on `slack`, so its verdict is SIGNOFF FAIL: setup misses by 0.9 ps at
-SS on 2 of 34,710 endpoints (1.0 ps in all), the enable of a clock gate
-clone in the point queue (`u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clone_3/ENA`).
-Clock slew at TT now passes, so run 10's slew row is removed from
-`signoff/pending`. `clocks` fails on a new item: sign-off's port skew at SS
-is 50.9 ps against 50 on 2 of 958 port registers, the earliest
-`u_reset/port_block` (304.9 ps against a mean of 355.8 ps). The run ends in `SIGNOFF FAIL ... 27 passed; failed: slack, clocks`. The own clock check still misses its insertion and port-register
-spread aims (424.6 ps latest at SS, spread 72.1 ps at SS and 56.3 ps at
-FF) and stays listed. Run 11's record (`runs/11_release.rst`) gives its
-figures. The table below still holds run 10's, unless a row names another.
+trunk nets onto leaves, which cleared run 10's clock slew miss. Its whole
+`signoff run` ends in SIGNOFF FAIL with 27 checks passed and two failed,
+each by under a picosecond:
+
+- `slack`: setup misses by 0.9 ps at SS on 2 of 34,710 endpoints, the
+  enable of a clock gate clone in the point queue
+  (`u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clone_3/ENA`).
+- `clocks`: sign-off's port skew at SS is 50.9 ps against 50 on 2 of 958
+  port registers, the earliest `u_reset/port_block` (304.9 ps against a
+  mean of 355.8 ps).
+
+The own clock check still misses its insertion and port-register spread
+aims after three attempts, and stays listed. The figures below come from
+run 11 (commit e19ba7d), and its record is `runs/11_release.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +0.4 ps at SS; hold +5.0 ps at FF, +16.7 ps at SS | sign-off slack |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup -0.9 ps at SS on 2 endpoints (+149.7 ps at TT, +206.3 ps at FF); hold +5.0 ps at FF, +9.5 ps at SS | sign-off slack, open |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
 | testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass; the all-ones start (`tb/run.sh w8_ones`) passes | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is shown harmless by `make formal-compare-bit0`, under two power-up assumptions | sign-off mutants, `formal/compare_bit0` |
 | coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
 | equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | sign-off equiv, rtl |
-| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,579 placed: 57,514 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,626 clock tree cells (643 of them clock gates), 1,592 hold buffers, 4,099 repair and port buffers | sign-off size, placement; `report_hold_buffers` |
-| SLVT share | at most 25% of cells | 1.0% | `make check-slvt`, final stage |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,465 placed: 57,411 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,659 clock tree cells (640 of them clock gates), 1,663 hold buffers, 3,984 repair and port buffers | sign-off size, placement; `make count-cells` |
+| SLVT share | at most 25% of cells | 0.9% | `make check-slvt`, final stage |
 | outline | 190.134 x 159.300 um, aspect 1:1 to 1.3:1 | 30,288 um2, aspect 1.194 | sign-off goals, `make check-outline` |
-| starting utilization | 46% | 46.0% from synthesis; 57.3% routed | `make check-utilization`, sign-off placement |
-| clock insertion | about 300 ps | 334 ps mean at SS; 470.1 ps latest at SS, 282.6 ps at FF | sign-off clocks, `make check-clock-tree`, open |
-| port-register skew | within 30 ps of the mean | sign-off's rule passes (43.6 ps at SS, limit 50); own spread 72.6 ps (SS), 58.2 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | run 11: no pin over 60 ps (run 10: 81.5 ps on 3 pins) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass; worst slew 0.264 ns at SS (limit 0.32); every port buffered | sign-off electrical |
+| starting utilization | 46% | 46.0% from synthesis; 57.2% routed | `make check-utilization`, sign-off placement |
+| clock insertion | about 300 ps | 355.8 ps mean at SS; 424.6 ps latest at SS, 261.3 ps at FF | sign-off clocks, `make check-clock-tree`, open |
+| port-register skew | within 30 ps of the mean | sign-off's rule fails: 50.9 ps at SS on 2 registers (limit 50); own spread 72.1 ps (SS), 56.3 ps (FF) | sign-off clocks, `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | no pin over 60 ps (run 10: 81.5 ps on 3 pins) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass; every port buffered | sign-off electrical |
 | pass-through rows | first stage along the north edge, second along the south | every flip-flop in its three rows, within 10 um of its pin, in bit order | `make check-floorplan` |
-| IR drop | at most 2% | 1.38% (VDD), 1.01% (VSS) | sign-off ir |
+| IR drop | at most 2% | 1.13% (7.9 mV) on the worse rail | sign-off ir |
 | routing, DRC, LVS | no marker, no open or short | pass; the router's own reports end with no marker in every routing stage; DRC only in the stock classes | sign-off routing, drc, lvs; `check_route_markers` |
 | scan | full scan, 16 chains | every flip-flop on one of 16 chains of 1,043 or 1,044; shift through all 16 passes | `make check-scan-shift` |
 | reset | no control output unknown after reset | pass | `make check-reset-outputs` |
-| power | reported | 116.1 mW on the workload, about 71 mW of it the SRAMs' estimate | sign-off power |
+| power | reported | 115.8 mW on the workload, 70.7 mW of it the SRAMs' estimate | sign-off power |
 
 Figures that rest on the SRAMs' typical-only views (paths through them,
 their power and the IR drop) are estimates.
@@ -73,8 +76,8 @@ Closed: the specification, interface specification and review table; the
 reference model; the full-size RTL at W = 8 (W = 4 builds and passes the
 testbench); the testbench; constraints for both modes; the flow from
 synthesis through placement, clock tree, global and detailed routing, fill,
-two ECO rounds, extraction and GDS; setup and hold slack; signal slew; IR
-drop; the pass-through rows; router markers; the project's own checks
+two ECO rounds, extraction and GDS; hold slack; signal and clock slew;
+IR drop; the pass-through rows; router markers; the project's own checks
 except the clock tree's; CI; the network path report (`make
 network-report`, `doc/network_report.rst`) and the hand-off views (`make
 views`, with their own check `make check-views`).
