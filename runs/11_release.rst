@@ -68,34 +68,46 @@ attempt, in a new session, routed clean.
    Timing: final: setup WNS -0.9 ps, TNS -1.0 ps at slow; hold WNS 5.0 ps at fast
    Timing: final: 1663 hold buffers, 743 on functional paths, 920 on scan paths
 
-The ``signoff run`` fails, since ``slack`` failed on
-setup at SS in functional mode, as the flow's final report had shown:
+``slack`` fails on setup at SS in functional mode, as the flow's final
+report had shown:
 
 .. code-block:: text
 
    fail setup/func/SS: -0.000902 ns (at least 0), u_stream_in/u_skid_buffer.main_data[7]$_DFFE_PP_/QN
      to u_stream_in/u_point_queue.g_slot[7].u_gate.u_icg_clone_3/ENA; 2 of 34710 endpoints miss, by 0.001035 ns in all
 
-About 31 minutes into ``signoff run``, every other check that
-had reported passed: lock, size, structure, design, placement, bench,
-crossings, equiv, coverage, lvs, grid, macros, electrical, parasitics,
-corners, drc, mutants, power and rtl. Sign-off's hold slack is +5.0 ps at
-FF and +9.5 ps at SS. Later, gatesim (24 of 24), exceptions and constrained passed. ``clocks``
-failed, but no longer on slew: no clock pin is over 60 ps at TT, and the
-check failed on run 10's slew row (nothing fails under it), which is
-removed, and on port skew at SS:
+Sign-off's hold slack is +5.0 ps at FF and +9.5 ps at SS. ``clocks``
+no longer fails on slew (no clock pin is over 60 ps at TT), so run 10's
+slew row is removed from the pending list. It fails on port skew at SS:
 
 .. code-block:: text
 
    fail port_skew/func/SS/clk: 0.050878 ns (at most 0.05), u_reset/port_block$_DFF_P_/CLK at 0.3049,
      mean 0.3558; 2 of 958 port registers over
 
-``ir``, ``routing``, ``goals`` and ``record`` (18 of 18 figures within 2%
-of ``runs/signoff.csv``) passed too, and the run ended:
+Every other check passed, ``record`` with 18 of 18 figures within 2% of
+``runs/signoff.csv``:
 
 .. code-block:: text
 
    SIGNOFF FAIL market_pag (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+====================================  ================  ================
+figure                                run 10            run 11
+====================================  ================  ================
+setup WNS at SS (sign-off)            +0.42 ps          -0.90 ps
+hold WNS at FF (sign-off)             +5.0 ps           +5.0 ps
+placed cells                          83,579            83,465
+hold buffers                          1,592             1,663
+cell area                             13,869 um2        13,860 um2
+clock slew at TT, pins over 60 ps     3 (81.5 ps)       0
+sign-off port skew at SS              43.6 ps           50.9 ps
+own check: latest arrival at SS       470.1 ps          424.6 ps
+own check: port-register spread SS    72.6 ps           72.1 ps
+IR drop, worse rail                   1.38%             1.13%
+router markers after the last round   0                 0
+power on the workload                 116.1 mW          115.8 mW
+====================================  ================  ================
 
 ``make -k checks`` passed scan shift (16 chains of 1,043 or 1,044),
 the four-state reset check, the SLVT share (0.9%), utilization (46.00%
@@ -115,7 +127,9 @@ What is left
 
 The setup miss is a clock-gating check at a gate clone's enable, which the
 second ECO round's threshold swap did not reach (it swapped 6 cells). The
-next change is an ECO step that also sizes or swaps the cells of
-clock-gating paths, judged on this run's database, then another one-piece
-run. That run must start early in a session: on this machine the whole
-``make signoff`` takes about five hours.
+port skew miss is the reset logic's ``port_block``, clocked 50.9 ps before
+the mean. Both are under a picosecond past their limits. The next change is
+an ECO step that also mends clock-gating paths, and a look at where
+``port_block`` hangs on the tree, both judged on this run's database, then
+another one-piece run. That run must start early in a session: on this
+machine the whole ``make signoff`` takes about five hours.
