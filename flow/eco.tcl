@@ -24,6 +24,16 @@ set locked [lock_placed_cells]
 # Start the router's incremental mode
 global_route -start_incremental
 
+# Delay the leaves of early port registers, on the routed arrivals
+# One kit delay cell (HB1xp67) before a leaf buffer's input moved its
+# registers by about 14 ps at the slow corner on run 11's routed database,
+# where a BUFx2 or BUFx4 moved them by 2 to 9 ps only, since the leaf buffer
+# then sees a sharper input edge. The threshold is on the arrival with the
+# constraints' 5% late derate, which puts run 11's earliest port register at
+# 57 ps before the mean against 50.9 ps without it. The port delays of the
+# constraints stay as read: the mean moves by under 1 ps.
+set port_delays [balance_port_registers 30 HB1xp67_ASAP7_75t_R]
+
 # Repair slew, then setup, then hold with the kit's hold buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 # Slew is repaired to 20% inside the limit, since the routed wires of a
@@ -31,7 +41,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 repair_design -slew_margin 20
 # Buffers are kept, since a removed cell would leave a stale entry in the
 # list of locked cells.
-repair_timing -setup -setup_margin $setup_margin -max_utilization 75 -skip_buffer_removal
+# The margin is 10 ps: in run 11 this repair ended at +0.2 ps and the
+# reroute below left -8.5 ps.
+repair_timing -setup -setup_margin 10 -max_utilization 75 -skip_buffer_removal
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin 5 -max_utilization 75
 set_dont_use {HB*}

@@ -51,7 +51,9 @@ global_route -start_incremental
 # Swap threshold flavours on setup paths
 # The swapped cells' nets are routed globally again before the next edits.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+# The margin is 5 ps: in run 11 the swaps met setup by +0.5 ps here, and the
+# reroute of the swapped cells' nets left -0.9 ps at a clock gate's enable.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 

@@ -84,6 +84,11 @@ foreach lib $cell_libs {
 }
 abc -D 1000 -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets
+# Sort the design's objects, since splitnets leaves them in an order that
+# differed between runs of the same input, and the names given from here on
+# (tie cells, buffers) with it. Sorted, two syntheses of one input wrote
+# the same netlist byte for byte.
+sort
 opt_clean -purge
 
 # Tie constants and buffer feed-through wires

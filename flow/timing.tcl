@@ -186,3 +186,145 @@ proc report_hold_buffers {stage} {
   }
   puts "Timing: $stage: [expr {$scan + $functional}] hold buffers, $functional on functional paths, $scan on scan paths"
 }
+
+# Return the flip-flop or macro behind a pin, or an empty string
+proc register_of {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$master isBlock]} {
+    return $name
+  }
+  if {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] in {D QN Q}} {
+    return $name
+  }
+  return ""
+}
+
+# Find the registers that reach a port through logic only
+# The search runs forward from each input and backward from each output
+# through combinational cells and stops at clock gates. The scan ports,
+# scan_en and clk are left out because they reach only the scan gates and the
+# clock tree.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set visited {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|scan_en|scan_in|scan_out)} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {$forward != [$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set register [register_of $iterm]
+        if {$register ne ""} {
+          dict set found $register 1
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [regexp {^(SDF|DFF)} $master]} {
+          continue
+        }
+        set key "[$inst getName] $forward"
+        if {[dict exists $visited $key]} {
+          continue
+        }
+        dict set visited $key 1
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND} || $forward == [$other isInputSignal]} {
+            continue
+          }
+          if {[$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Delay the clock of leaves whose port registers are clocked early
+# The specification holds each register on a port path within 5% of the
+# period (50 ps) of the mean clock arrival at every corner. In run 11 the
+# registers at the ports sat on ungated leaves of the tree, and once routed
+# the earliest was 50.9 ps before the mean at the slow corner; 47 were more
+# than 40 ps early. The clock tree stage's estimate was off by up to 28 ps
+# from the routed arrivals, so the leaves are judged here, on routed wires.
+# Each leaf whose earliest port register is more than $threshold ps before
+# the mean of all registers at the slow corner gets one buffer in front of its
+# driver's clock input, which moves the whole leaf later by that buffer's
+# delay. Timing repair of this round follows and sees the new arrivals.
+proc balance_port_registers {threshold buffer_cell} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach name [port_registers] {
+    dict set ports $name 1
+  }
+  set total 0.0
+  set count 0
+  set early {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [$inst getName]/CLK"
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+    if {[dict exists $ports [string map {\\ ""} [$inst getName]]]} {
+      set net [$iterm getNet]
+      if {![dict exists $early $net] || $arrival < [dict get $early $net]} {
+        dict set early $net $arrival
+      }
+    }
+  }
+  set mean [expr {$total / $count}]
+  puts [format "Clock: mean arrival %.1f ps at slow over %d registers, %d of them at ports" \
+    $mean $count [dict size $ports]]
+  set index 0
+  dict for {net arrival} $early {
+    if {$arrival >= $mean - $threshold} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      error "leaf [$net getName] is driven by $master"
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$driver getName]/$input] \
+      -buffer_name port_delay_$index -net_name port_delay_net_$index
+    set delayed [[$driver findITerm $input] getNet]
+    $delayed setSigType CLOCK
+    puts [format "Clock: %s, earliest port register %.1f ps before the mean, %s before %s" \
+      [$net getName] [expr {$mean - $arrival}] [$delayed getName] [$driver getName]]
+    incr index
+  }
+  puts "Clock: $index leaves delayed for port registers"
+  return $index
+}

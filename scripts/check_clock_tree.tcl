@@ -41,75 +41,8 @@ puts [format "Clock: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
 set clock_net [[$block findBTerm clk] getNet]
 puts "Clock: the clk port drives [llength [$clock_net getITerms]] pins"
 
-# Return the flip-flop or macro behind a pin, or an empty string
-proc register_of {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  set name [string map {\\ ""} [$inst getName]]
-  if {[$master isBlock]} {
-    return $name
-  }
-  if {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] in {D QN Q}} {
-    return $name
-  }
-  return ""
-}
-
-# Find the registers that reach a port through logic only
-# The search runs forward from each input and backward from each output
-# through combinational cells and stops at clock gates. The scan ports,
-# scan_en and clk are left out because they reach only the scan gates and the
-# clock tree.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  set visited {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|scan_en|scan_in|scan_out)} $name]} {
-      continue
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-      set net [lindex $pending end]
-      set pending [lrange $pending 0 end-1]
-      foreach iterm [$net getITerms] {
-        if {$forward != [$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set register [register_of $iterm]
-        if {$register ne ""} {
-          dict set found $register 1
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || [regexp {^(SDF|DFF)} $master]} {
-          continue
-        }
-        set key "[$inst getName] $forward"
-        if {[dict exists $visited $key]} {
-          continue
-        }
-        dict set visited $key 1
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] in {POWER GROUND} || $forward == [$other isInputSignal]} {
-            continue
-          }
-          if {[$other getNet] ne "NULL"} {
-            lappend pending [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
+# register_of and port_registers come from the flow's timing procedures,
+# which the balancing of port register leaves uses too.
 
 # Collect the late arrival of the rising clock at each register clock pin
 # The arrival includes the 5% late derate of the constraints.
