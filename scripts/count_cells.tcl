@@ -10,7 +10,8 @@ read_db $database
 set block [ord::get_db_block]
 
 # Find the clock tree cells
-# Buffers, inverters and clock gates reached from clk through clock pins.
+# Buffers, inverters, clock gates and the port leaves' delay cells (HB),
+# reached from clk through clock pins.
 set tree {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending] > 0} {
@@ -22,7 +23,7 @@ while {[llength $pending] > 0} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|ICG)} $master]} {
+    if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
       dict set tree [$inst getName] 1
       set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
       lappend pending [[$inst findITerm $output] getNet]
