@@ -336,7 +336,12 @@ most 30 um, and each group gets its own gate at its centre, on the same
 enable. The port registers are never gated. After the tree is built, a
 flip-flop that the tree builder left on a net that also drives tree buffers
 is moved onto the nearest leaf below that net, through buffers only, so its
-clock gate stays the same.
+clock gate stays the same. The port registers must be clocked within 5% of
+the period (50 ps) of the mean arrival at the registers, at every corner.
+In the first ECO round, on the routed wires, each leaf whose earliest port
+register is more than 30 ps before that mean at the slow corner (arrival with
+the 5% late derate) gets one ``BUFx2`` in front of its leaf buffer, which
+moves the whole leaf later; the timing repair of that round follows.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
 and a two-stage tree, replicated for each group of units, resets the rest.

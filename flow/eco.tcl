@@ -25,14 +25,18 @@ set locked [lock_placed_cells]
 global_route -start_incremental
 
 # Delay the leaves of early port registers, on the routed arrivals
-# One kit delay cell (HB1xp67) before a leaf buffer's input moved its
-# registers by about 14 ps at the slow corner on run 11's routed database,
-# where a BUFx2 or BUFx4 moved them by 2 to 9 ps only, since the leaf buffer
-# then sees a sharper input edge. The threshold is on the arrival with the
-# constraints' 5% late derate, which puts run 11's earliest port register at
-# 57 ps before the mean against 50.9 ps without it. The port delays of the
-# constraints stay as read: the mean moves by under 1 ps.
-set port_delays [balance_port_registers 30 HB1xp67_ASAP7_75t_R]
+# The cell is a BUFx2. Run 12 put the kit's delay cell HB1xp67 there: routed,
+# it took 38 ps at the fast corner before a stream-out leaf, and 12 hold
+# misses into the stream-out registers kept their miss in the second round,
+# since their setup slack (41 to 62 ps) was under its 150 ps guard. On the
+# first round's database of run 12, with a BUFx2 swapped in for each delay
+# cell, every port register stayed within 38.4 ps of the mean (derated, slow
+# corner) and the worst of those endpoints went from -3.9 to +0.3 ps of
+# hold slack. The threshold is on the arrival with the constraints' 5% late
+# derate, which put run 11's earliest port register at 57 ps before the mean
+# against sign-off's 50.9 ps. The port delays of the constraints stay as
+# read: the mean moves by under 1 ps.
+set port_delays [balance_port_registers 30 BUFx2_ASAP7_75t_R]
 
 # Repair slew, then setup, then hold with the kit's hold buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
