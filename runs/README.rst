@@ -128,3 +128,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 83,465 cells, 13,860 um2, 1,663 hold buffers
      - ``11_release.rst``
+   * - 12
+     - 4143f9f
+     - clean clone to GDS at one commit, whole sign-off run: SIGNOFF FAIL on hold (1 endpoint at FF, -0.5 ps); port skew and setup closed
+     - +5.1
+     - 0.0
+     - -0.5
+     - 0
+     - 0
+     - 83,257 cells, 13,837 um2, 1,568 hold buffers
+     - ``12_closure.rst``
