@@ -36,7 +36,7 @@ global_route -start_incremental
 # derate, which put run 11's earliest port register at 57 ps before the mean
 # against sign-off's 50.9 ps. The port delays of the constraints stay as
 # read: the mean moves by under 1 ps.
-set port_delays [balance_port_registers 30 BUFx2_ASAP7_75t_R]
+balance_port_registers 30 BUFx2_ASAP7_75t_R
 
 # Repair slew, then setup, then hold with the kit's hold buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
