@@ -163,7 +163,7 @@ registers, all of them flip-flops: 576 in the pass-through, 250 at the
 point stream input, 130 at the voxel stream output and 2 in the reset
 logic. Sign-off requires every port register to be clocked within 50 ps of
 the mean at every corner, and the clock table below gives the farthest
-offsets of run 10 (commit 4a23d2a).
+offsets of run 13 (commit 7359824).
 
 Clock
 -----
@@ -183,23 +183,27 @@ edge from which the port budgets count.
      - latest arrival at a register
      - farthest port register from the mean
    * - SS
-     - 333.8 ps
-     - 470.1 ps
-     - 43.6 ps
+     - 361.2 ps
+     - 443.4 ps
+     - 35.9 ps
    * - TT
-     - 251.5 ps
+     - 267.8 ps
      - not measured
-     - 34.9 ps
+     - 26.3 ps
    * - FF
-     - 205.3 ps
-     - 282.6 ps
-     - 30.1 ps
+     - 215.3 ps
+     - 262.2 ps
+     - 27.0 ps
 
-The figures are from the routed layout of run 10 (commit 4a23d2a),
+The figures are from the routed layout of run 13 (commit 7359824),
 measured from the ``clk`` pin. The means and the port register offsets are
 sign-off's. The latest arrivals come from the flow's own clock check, which
 runs at SS and FF only, and at both corners belong to a merge-queue
-flip-flop of the network (``u_network/u_merger/g_lane[2].u_queue_b.rest[94]``).
+flip-flop of the network (``u_network/u_merger/g_lane[2].u_queue_a.rest[95]``).
+The farthest port registers are a stream-in skid buffer register
+(``u_stream_in/u_skid_buffer.main_data[51]``), early at SS and TT, and a
+second-stage pass-through flip-flop (``u_passthru/south_stage_inverted[172]``),
+late at FF.
 
 The block is timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``. Drive
 the pin from a buffer at least that strong, placed close to the pin, so
@@ -307,20 +311,21 @@ M9          vertical, the pins      1.6         10.8
 Static IR drop is computed with the supplies ideal at the M9 straps, with
 the activity of the sustained workload, 2.5 mW in each tile bank and 1.0 mW
 in the pose table. The limit is 2% on each rail. The figures below are from
-run 10 (commit 4a23d2a).
+run 13 (commit 7359824).
 
 ======  ===============  ==========================================  =====
 rail    largest drop     at                                          limit
 ======  ===============  ==========================================  =====
-VDD     1.38% (9.64 mV)  a clock buffer beside tile bank 5, at       2%
-                         (158.76, 78.03) um
+VDD     1.30% (9.07 mV)  a clock buffer beside tile bank 6, at       2%
+                         (158.76, 112.05) um
 VSS     1.01% (7.07 mV)  the pose table, at (6.34, 143.04) um        2%
 ======  ===============  ==========================================  =====
 
-The drop is largest at and beside the SRAMs. In run 10 every supply pin
-whose drop is at least half of its rail's largest lies within 10 um of an
-SRAM, and the largest drops on ``VDD`` lie beside tile bank 5 in the east
-bank column. The drop of your grid up to the M9 straps adds to
+The drop is largest at and beside the SRAMs. In run 13 the largest drop on
+``VDD`` lies beside tile bank 6 in the east bank column, and on ``VSS`` at
+the pose table. In run 10 every supply pin whose drop was at least half of
+its rail's largest lay within 10 um of an SRAM; that spread was not
+measured again. The drop of your grid up to the M9 straps adds to
 the block's, and the chip's budget must leave the block its 2%.
 
 SRAM views
@@ -340,8 +345,8 @@ The port budgets do not rest on them, since no port path reaches an SRAM.
 The SRAM cells in the block's GDS are empty, and sign-off's DRC and LVS
 took each SRAM as the pins of its LEF. The kit has no LVS deck, so
 sign-off traced the block's metal and vias to the cells' pins and
-extracted no device. In run 10 (commit 4a23d2a) its DRC deck ran on 64 of
-the die's 320 windows, and all 66,112 markers that it found lie in 18
+extracted no device. In run 13 (commit 7359824) its DRC deck ran on 64 of
+the die's 320 windows, and all 65,979 markers that it found lie in 18
 rules that the kit's stock blocks also break.
 
 Routing over the block
@@ -360,22 +365,23 @@ it, and wires of yours over it add coupling that its timing did not see.
 Open items
 ----------
 
-* The block is not signed off. In run 10 (commit 4a23d2a) the clock slew
-  was 81.5 ps at TT against the limit of 60 ps on 3 of the 16,699
-  flip-flop clock pins. One of them is the clock pin of
-  ``u_network/u_merger/g_lane[2].u_queue_b.read_select[2][0]``, a
-  flip-flop that the tree left on an upper tree net among six leaf buffers
-  instead of on a leaf. Every other limit that sign-off measured was met,
-  with a setup slack of +0.4 ps at SS and a hold slack of +5.0 ps at FF.
+* The block is signed off by run 13 (commit 7359824), with small margins:
+  setup +5.8 ps at SS and hold +2.6 ps at FF, both in functional mode.
+  The block has not been timed flat inside a top. Time the top with the
+  block's netlist and SPEF as well as with its Liberty views, since margins
+  this small leave little for coupling and slews that the block alone did
+  not see.
 * The insertion delay is larger than planned. The flow's own clock check
   aims at about 300 ps of insertion and 30 ps of spread between the port
-  registers. In run 10 the latest arrival in the clock table is over the
+  registers. In run 13 the latest arrival in the clock table is over the
   insertion aim at SS and within it at FF. The port registers spread over
-  72.6 ps at SS and 58.2 ps at FF, and the latest of them are second-stage
-  pass-through flip-flops along the south edge. Balance your tree against
-  the means in the clock table, not against these aims.
+  58.7 ps at SS and 52.2 ps at FF, from the stream-in skid buffer's
+  registers to second-stage pass-through flip-flops along the south edge.
+  Sign-off's own rule, every port register within 50 ps of the mean, is
+  met at every corner. Balance your tree against the means in the clock
+  table, not against these aims.
 * The specification's rate at ``W = 4``, 0.571 points per cycle, is not a
-  target of this macro, which is built at ``W = 8``. In run 10 its
+  target of this macro, which is built at ``W = 8``. In run 13 its
   sustained testbench run accepted one point per cycle. The testbench's
   ``W = 4`` build, which is a different build from this macro, passes
   every testbench run for function but measures 0.52 points per cycle.
