@@ -485,19 +485,21 @@ Size
 
 The plan's estimate of about 50,000 placed cells was low. Synthesis gives
 76,232 cells, 16,699 of them flip-flops and 161 clock gates, and the
-routed design of run 10 (commit 4a23d2a) holds 83,579, under the ceiling of
+routed design of run 13 (commit 7359824) holds 83,315, under the ceiling of
 100,000:
 
 ==============================  =========
-placed cells                    run 10
+placed cells                    run 13
 ==============================  =========
-logic                           57,514
+logic                           57,419
 scan flip-flops                 16,699
 scan gates and buffers          49
-clock tree (643 clock gates)    3,626
-hold buffers                    1,592
-repair and port buffers         4,099
-total                           83,579
+clock tree (640 clock gates)    3,683
+hold buffers                    1,566
+repair and port buffers         3,899
+total                           83,315
 ==============================  =========
 
-Taps, fill and the nine macros are not counted.
+The clock tree count includes the 41 cells that the first ECO round puts
+in front of clock leaves whose port registers are clocked early. Taps,
+fill and the nine macros are not counted.

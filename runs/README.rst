@@ -138,3 +138,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 83,257 cells, 13,837 um2, 1,568 hold buffers
      - ``12_closure.rst``
+   * - 13
+     - 7359824
+     - clean clone to GDS at one commit, whole sign-off run: SIGNOFF PASS; the release run of 1.0
+     - +5.8
+     - 0.0
+     - +2.6
+     - 0
+     - 0
+     - 83,315 cells, 13,844 um2, 1,566 hold buffers
+     - ``13_release.rst``

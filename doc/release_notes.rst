@@ -1,0 +1,80 @@
+Release notes
+=============
+
+Market-PAG 1.0
+--------------
+
+Release 1.0 is the ``market_pag`` hard macro at tag ``v1.0``: the lidar
+point aggregator at ``W = 8`` in ASAP7 at 1.0 GHz, one flat level with nine
+SRAM macros and a 288-bit pass-through bus. Its layout was built by run 13,
+one ``make signoff`` in a clean clone of commit 7359824, untouched while it
+ran. ``make views``, ``make check-views`` and ``make network-report`` then
+ran on its final database, and the views' own check passed. The tagged
+commit adds to 7359824 only the records, documents, the layout picture and
+the renewed ``runs/signoff.csv`` of that run. Every flow script, constraint,
+RTL file and locked limit is the same, so a clean checkout of the tag
+rebuilds the same stages.
+
+The views are written into the build folder (``build/flow/views``) and are
+not committed: GDS with fill, LEF abstract, Liberty models for SS, TT and
+FF (each written in a session of its own), netlists with and without
+physical-only cells, SPEF for each corner and the SDC of each mode. Their
+clock insertion is 392.0 ps at SS, 293.8 ps at TT and 238.2 ps at FF.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Run 13's whole ``signoff run`` ends in SIGNOFF PASS, with 29 checks passed
+and five with nothing to judge (frozen, antenna, rebuilt, levels, faults).
+Among them:
+
+=========================  ==================================================
+check                      run 13
+=========================  ==================================================
+setup, functional mode     +5.8 ps at SS, +137.8 ps at TT, +205.4 ps at FF
+hold, functional mode      +7.9 ps at SS and TT, +2.6 ps at FF
+scan shift mode            setup and hold met at every corner
+port skew                  35.9 ps at SS, 26.3 ps at TT, 27.0 ps at FF
+                           (limit 50)
+clock slew at TT           25.9 ps (limit 60)
+IR drop                    1.30% on VDD, 1.01% on VSS (limit 2%)
+power on the workload      115.6 mW, 70.7 mW of it the SRAMs' estimate
+placed cells               83,315 (ceiling 100,000)
+outline                    190.134 x 159.300 um, 30,288 um2
+testbench, mutants         15 of 15 bench items, 29 of 30 mutants caught
+coverage                   100% of lines and branches
+equivalence                final netlist equal to synthesis and to the RTL
+routing, DRC, LVS          no open, short or rule marker; DRC only in the
+                           stock classes
+=========================  ==================================================
+
+The project's own checks pass for scan shift through all 16 chains, the
+four-state reset, the SLVT share (0.9%), utilization and the outline.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The own clock check misses its aims: latest insertion 443.4 ps at SS
+  against about 300 ps, and port registers spread over 58.7 ps at SS and
+  52.2 ps at FF against 30 ps. Three attempts have missed them, and the row
+  stays in ``signoff/pending``.
+* At ``W = 4`` the sustained rate is 0.5152 points per cycle, under the
+  0.571 that the requirements give for that width (case C3 of the design
+  review). The release is built at ``W = 8``, where the rate is met.
+* The first ECO round's hold repair judges a new delay cell with its net
+  unrouted. In run 13 it left -53.9 ps of setup after its reroute, which
+  the second round recovered.
+* Setup and hold margins are under 6 ps.
+* The SRAMs have typical-only timing views and no layout, so paths through
+  them, their power and the IR drop are estimates.
+* CI takes about an hour, against an aim of 20 minutes.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` and then ``make views`` in a clean checkout of the
+tag, with the tools that the README lists. The scripts pin four threads,
+and eight for detailed routing and the ECO rounds. Run 13's stages up to
+detailed routing were byte-equal to run 12's, built from the same inputs
+at an earlier commit, so a rebuild on this machine is expected to give the
+same databases.

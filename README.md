@@ -9,9 +9,9 @@ It is one flat hard macro, `market_pag`, in ASAP7 at 1.0 GHz, with nine SRAM
 macros (one 64x64 pose table and eight 128x64 tile banks). A 288-bit
 camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
-![Standard cells of run 12's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
+![Standard cells of run 13's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
 
-Routed layout of run 12, drawn by `scripts/unit_picture.tcl` and
+Routed layout of run 13, drawn by `scripts/unit_picture.tcl` and
 `scripts/unit_picture.py` (`make picture`) from the final database:
 standard cells coloured by top-level unit, the flow's own cells in greys,
 the SRAM macros outlined. The pass-through flip-flops form the rows along
@@ -19,46 +19,37 @@ the north and south edges.
 
 ## Status
 
-The design is not signed off. Run 12 rebuilt every stage with one `make
-signoff` in a clean clone of commit 4143f9f, untouched while it ran (4
-hours 2 minutes to GDS on this machine). It delays the clock leaves of
-early port registers on the routed arrivals of the first ECO round,
-repairs setup with margins in both ECO rounds, and sorts the design after
-synthesis's mapping (its netlist and CI's of the same commit were
-byte-equal). Its whole `signoff run` ends in SIGNOFF FAIL with 28 checks
-passed and one failed:
+The block is signed off. Run 13 rebuilt every stage with one `make
+signoff` in a clean clone of commit 7359824, untouched while it ran, and
+its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed (frozen,
+antenna, rebuilt, levels and faults have nothing to judge). Release 1.0 is
+tagged `v1.0` on the commit that records it (`doc/release_notes.rst`). The
+figures below come from run 13 (commit 7359824), and its record is
+`runs/13_release.rst`.
 
-- `slack`: hold misses by 0.5 ps at FF on 1 of 34,710 endpoints,
-  `u_stream_out/main_data_inverted[77]/D` from `u_reducer/vb_data[77]`. The
-  delay cell that the flow put before the stream-out clock leaves was
-  slower than its trial showed. Commit 013a571 puts a `BUFx2` there; it has
-  not run in one piece yet.
-
-`clocks` passes (port skew 29.5 ps at SS against 50; run 11 failed it at
-50.9 ps), and setup is met (+5.1 ps at SS). The own clock check still
-misses its insertion and port-register spread aims, and stays listed. The
-figures below come from run 12 (commit 4143f9f), and its record is
-`runs/12_closure.rst`.
+`make checks` fails on one own check, the clock tree's, whose insertion and
+port-register spread aims three attempts have missed. It stays listed in
+`signoff/pending` with its figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +5.1 ps at SS (+142.2 ps at TT, +210.4 ps at FF); hold -0.5 ps at FF on 1 endpoint, +6.7 ps at SS | sign-off slack, open |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +5.8 ps at SS (+137.8 ps at TT, +205.4 ps at FF); hold +2.6 ps at FF (+7.9 ps at SS and TT); shift mode met at every corner | sign-off slack |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
-| testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass; the all-ones start (`tb/run.sh w8_ones`) passes | sign-off bench, gatesim |
+| testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass from four starts each, the all-ones start among them | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is shown harmless by `make formal-compare-bit0`, under two power-up assumptions | sign-off mutants, `formal/compare_bit0` |
 | coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
-| equivalence | final netlist equal to synthesis and RTL | equiv and rtl pass | sign-off equiv, rtl |
-| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,257 placed: 57,359 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,683 clock tree cells (640 clock gates, 41 port leaf delay cells), 1,568 hold buffers, 3,899 repair and port buffers | sign-off size, placement; `make count-cells` |
+| equivalence | final netlist equal to synthesis and RTL | equiv passes in full; rtl passes with 53 of 52,218 compare points resting on 64 random runs of 20,000 cycles | sign-off equiv, rtl |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,315 placed: 57,419 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,683 clock tree cells (640 clock gates, 41 port leaf cells), 1,566 hold buffers, 3,899 repair and port buffers | sign-off size, placement; `make count-cells` |
 | SLVT share | at most 25% of cells | 0.9% | `make check-slvt`, final stage |
 | outline | 190.134 x 159.300 um, aspect 1:1 to 1.3:1 | 30,288 um2, aspect 1.194 | sign-off goals, `make check-outline` |
-| starting utilization | 46% | 46.0% from synthesis; 57.1% routed | `make check-utilization`, sign-off placement |
-| clock insertion | about 300 ps | 361.2 ps mean at SS; 443.6 ps latest at SS, 262.3 ps at FF | sign-off clocks, `make check-clock-tree`, open |
-| port-register skew | within 30 ps of the mean | sign-off's rule passes: 29.5 ps at SS (limit 50); own spread 50.4 ps (SS), 43.6 ps (FF) | sign-off clocks; `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | no pin over 60 ps (worst 25.2 ps) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass; every port buffered | sign-off electrical |
+| starting utilization | 46% | 46.0% from synthesis; 57.2% routed | `make check-utilization`, sign-off placement |
+| clock insertion | about 300 ps | 361.2 ps mean at SS; 443.4 ps latest at SS, 262.2 ps at FF | sign-off clocks, `make check-clock-tree`, open |
+| port-register skew | within 30 ps of the mean | sign-off's rule passes: 35.9 ps at SS, 26.3 ps at TT, 27.0 ps at FF (limit 50); own spread 58.7 ps (SS), 52.2 ps (FF) | sign-off clocks; `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | no pin over 60 ps (worst 25.9 ps) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass (worst slew 0.268 ns at SS against 0.32); every port buffered | sign-off electrical |
 | pass-through rows | first stage along the north edge, second along the south | every flip-flop in its three rows, within 10 um of its pin, in bit order | `make check-floorplan` |
-| IR drop | at most 2% | 1.29% (9.1 mV) on the worse rail | sign-off ir |
+| IR drop | at most 2% | 1.30% (9.07 mV) on VDD, 1.01% on VSS | sign-off ir |
 | routing, DRC, LVS | no marker, no open or short | pass; the router's own reports end with no marker in every routing stage; DRC only in the stock classes | sign-off routing, drc, lvs; `check_route_markers` |
 | scan | full scan, 16 chains | every flip-flop on one of 16 chains of 1,043 or 1,044; shift through all 16 passes | `make check-scan-shift` |
 | reset | no control output unknown after reset | pass | `make check-reset-outputs` |
@@ -78,29 +69,26 @@ Closed: the specification, interface specification and review table; the
 reference model; the full-size RTL at W = 8 (W = 4 builds and passes the
 testbench); the testbench; constraints for both modes; the flow from
 synthesis through placement, clock tree, global and detailed routing, fill,
-two ECO rounds, extraction and GDS; setup slack; sign-off port skew; signal and clock slew;
-IR drop; the pass-through rows; router markers; the project's own checks
-except the clock tree's; CI; the network path report (`make
-network-report`, `doc/network_report.rst`) and the hand-off views (`make
-views`, with their own check `make check-views`).
+two ECO rounds, extraction and GDS; sign-off of run 13 in both modes;
+router markers; the project's own checks except the clock tree's; CI; the
+network path report (`make network-report`, `doc/network_report.rst`); the
+hand-off views (`make views`, with their own check `make check-views`); the
+integration notes (`doc/integration.rst`); release 1.0.
 
-Open (each in `signoff/pending` where it is judged):
-- Hold at FF in run 12: -0.5 ps on 1 endpoint (see Status). The fix
-  (commit 013a571) waits for a one-piece run.
-- The first ECO round's hold repair judges a new cell with its net
-  unrouted; in run 12 it put a 148 ps delay cell on a setup path (-61.8 ps
-  after the reroute), which the second round's threshold swaps recovered.
-- Clock insertion (443.6 ps at SS in run 12 against about 300) and
-  port-register spread (50.4 ps at SS, 43.6 at FF, against 30), by the own
-  check. Three attempts missed them (runs 06, 09 and 10).
+Open:
+- Clock insertion (443.4 ps at SS in run 13 against about 300) and
+  port-register spread (58.7 ps at SS, 52.2 at FF, against 30), by the own
+  check, listed in `signoff/pending`. Three attempts missed them (runs 06,
+  09 and 10). Sign-off's own port skew rule (50 ps) is met.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- The release (a tagged commit, its one-piece rerun and its views) has not
-  been made. `make views`, `make check-views` and `make network-report` last
-  ran on run 11's database; the integration notes, the network report's
-  analysis and the size table in the specification give run 10's figures.
-  `runs/signoff.csv` still holds the recorded figures; run 12's `record`
-  passed against them.
+- The first ECO round's hold repair judges a new cell with its net
+  unrouted. In runs 12 and 13 it put a delay cell of about 148 ps at SS on
+  the same setup path (-53.9 ps after the reroute in run 13), which the
+  second round's threshold swaps recovered.
+- The margins are small: +5.8 ps of setup at SS and +2.6 ps of hold at FF.
+- CI takes about an hour, against the 20 minutes that the requirements aim
+  at, most of it in placement.
 
 ## Tools
 
