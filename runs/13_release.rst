@@ -38,9 +38,10 @@ Run 13
 ------
 
 Run 13 took 4 hours 39 minutes to GDS (placement 44 minutes, detailed
-routing 74, the first ECO round 73, the second 35), slower than run 12
-because the scratch runs above shared the machine. Every routing stage ended with no marker in the router's own
-report, and the second round routed in its first attempt.
+routing 74, the first ECO round 73, the second 35), slower than run 12,
+while the scratch runs above shared the machine. Every routing stage ended
+with no marker in the router's own report, and the second round routed in
+its first attempt.
 
 .. code-block:: text
 
@@ -85,11 +86,11 @@ clock slew at TT is 25.9 ps. IR drop is 1.30% on VDD and 1.01% on VSS.
 
 ``make -k checks`` passed scan shift, the four-state reset check, the SLVT
 share (0.9%), utilization (57.16% routed) and the outline (aspect 1.194),
-and failed the own clock check as in every run since run 06: latest
+and failed the own clock check, as in runs 11 and 12: latest
 arrival 443.4 ps at SS (262.2 ps at FF), port-register spread 58.7 ps at SS
 and 52.2 ps at FF against 30. The earliest port registers are now the
-stream-in skid buffer's, since the ``BUFx2`` moves their leaves less than
-run 12's delay cell did. ``make count-cells`` splits the 83,315 placed
+stream-in skid buffer's; that the ``BUFx2`` moves their leaves less than
+run 12's delay cell did is the likely reason, not measured leaf by leaf. ``make count-cells`` splits the 83,315 placed
 cells into 57,419 logic, 16,699 scan flip-flops, 49 scan gates and buffers,
 3,683 clock tree cells (640 clock gates, 41 port leaf cells), 1,566 hold
 buffers and 3,899 repair and port buffers.

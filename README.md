@@ -125,8 +125,10 @@ changes no output (`formal/compare_bit0`, about three minutes).
 After a routed build, `make network-report` reports the twenty worst
 network paths with their wire and cell delay, `make views` writes the
 hand-off views (GDS, LEF abstract, Liberty for each corner, netlists, SPEF
-and SDC) into the build folder, `make check-views` compares them, and `make
-picture` draws `doc/layout_units.png`.
+and SDC) into the build folder, `make check-views` compares them, `make
+network-excerpt NETWORK_RUN="run N (commit C)"` writes
+`doc/network_paths_excerpt.txt` from the report, and `make picture` draws
+`doc/layout_units.png`.
 
 ## Layout of the repository
 
