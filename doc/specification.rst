@@ -329,19 +329,79 @@ Clocks, reset and test
 ``clk`` is the only clock. Flip-flops that an enable holds for more than a
 few cycles sit behind clock gates (``ICGx1`` in the wrapper
 ``market_pag_clock_gate``), whose test enable is ``scan_en``. Every
-flip-flop has a synchronous reset or none. Before the clock tree is built,
-the flow clones each gate whose flip-flops lie more than 30 um apart: the
-flip-flops are halved across their longer side until each group spans at
-most 30 um, and each group gets its own gate at its centre, on the same
-enable. The port registers are never gated. After the tree is built, a
-flip-flop that the tree builder left on a net that also drives tree buffers
-is moved onto the nearest leaf below that net, through buffers only, so its
-clock gate stays the same. The port registers must be clocked within 5% of
-the period (50 ps) of the mean arrival at the registers, at every corner.
-In the first ECO round, on the routed wires, each leaf whose earliest port
-register is more than 30 ps before that mean at the slow corner (arrival with
-the 5% late derate) gets one ``BUFx2`` in front of its leaf buffer, which
-moves the whole leaf later; the timing repair of that round follows.
+flip-flop has a synchronous reset or none. The port registers are never
+gated.
+
+Clock tree
+~~~~~~~~~~
+
+Every register, gated or not, is the same number of levels from the pin. A
+clock gate drives its registers directly and stands at the level of the last
+buffer, so a gated register sees the gate where a free register sees its
+leaf buffer. The trunk above these leaf drivers is one tree, built once over
+all of them, and nothing has to be balanced between a gated and a free
+branch. Run 13's tree put about six trunk levels, the gate, and two levels of
+the gate's own tree in front of a gated register, and its free registers
+waited behind delay buffers for them.
+
+The clock tree stage builds the tree in four steps:
+
+1. Leaf groups. The registers of each clock gate are halved across their
+   longer side until each group spans at most 24 um and holds at most 24
+   registers. Each group gets its own copy of the gate at its centre, on
+   the same enable and test enable. The ungated registers, spare
+   flip-flops included, are grouped the same way under leaf buffers, and
+   each macro gets a leaf buffer beside its clock pins. A group of up to
+   8 registers gets ``ICGx4DC`` or ``BUFx6f``, a larger one ``ICGx8DC`` or
+   ``BUFx12f``. At equal load the gate and the buffer differ by under 2 ps
+   at the slow corner.
+2. Trunk. A port buffer stands beside the ``clk`` pin on the west edge and
+   drives a wire of about 95 um to the root in the middle of the core. The
+   tree builder grows an H-tree from the root over the leaf drivers and
+   clusters them, at most 10 within 30 um, under one buffer.
+3. Macros. Each macro's leaf buffer is moved from its cluster buffer to the
+   net above it, since below the cluster the macros were the latest sinks.
+4. Balance. The latest arrival below each leaf driver is compared with the
+   median over all leaves at the slow corner. A leaf more than 9 ps early
+   gets ``BUFx6f`` cells in front of its driver, one for each 18 ps, in two
+   passes.
+
+Every clock cell is SLVT, which takes about 5 ps off each level at the slow
+corner. Clock wires are estimated on M5 and routed on M4 to M7.
+
+==========  ========================  ==================================  ============
+level       cell                      drives                              arrival (ps)
+==========  ========================  ==================================  ============
+pin         ``clk``                   port buffer, 1 um                   7
+1           ``BUFx24`` port buffer    the 95 um trunk to the root         33
+2           ``BUFx24`` root           two H-tree branches                 82
+3 to 5      ``BUFx24`` H-tree         two, four, then up to 13 buffers    115 to 189
+6           ``BUFx24`` cluster        up to 10 leaf drivers in 30 um      215 to 238
+7           gate or leaf buffer       up to 24 registers in 24 um         250 to 280
+==========  ========================  ==================================  ============
+
+The arrivals are late arrivals with the 5% derate at the slow corner, on the
+clock tree stage's wire estimate, as the own clock check measures them
+(preview run 14a, first with this tree). A leaf that the balance delays
+has one or two more levels. The aims for the routed design are:
+
+=====================================  ==========  ==============================================
+figure (own clock check)               aim         derivation
+=====================================  ==========  ==============================================
+latest insertion, slow corner          300 ps      the block owner's; the SoC's tree balances to it
+port-register spread, each corner      30 ps       the block owner's; sign-off allows 5% (50 ps)
+skew on each of the 20 worst paths     25 ps       launch arrival less capture arrival less the
+                                                   common-path pessimism, the block owner's
+=====================================  ==========  ==============================================
+
+From the clock tree stage to the routed design, run 13's latest arrival grew
+by 4%, so the tree is built for about 280 ps at the stage. Port registers
+must also be clocked within 5% of the period (50 ps) of the mean arrival at
+the registers, at every corner, for sign-off. In the first ECO round, on the
+routed wires, each leaf whose earliest port register is more than 30 ps
+before that mean at the slow corner (arrival with the 5% late derate) gets
+one ``BUFx2`` in front of its leaf driver, which moves the whole leaf later.
+The timing repair of that round follows.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
 and a two-stage tree, replicated for each group of units, resets the rest.
@@ -382,7 +442,8 @@ exactly 16 cycles.
 Scan
 ~~~~
 
-Every flip-flop is on one of 16 scan chains. The chains are stitched by
+Every functional flip-flop is on one of 16 scan chains, and the spare
+flip-flops (see Spare cells) are on none. The chains are stitched by
 location after placement, in 16 bands from south to north, and stitched
 again after the clock tree: within its band, each chain takes the clock
 leaves in windows of 10 ps of arrival at the fast corner, from the latest
@@ -463,6 +524,92 @@ below); its aspect stays between 1:1 and 1.3:1 with east-west the longer
 side. Signals use M1 to M7; M8 and M9 carry power, and
 the supply pins are on M9. The static drop is at most 2% on each rail, with
 2.5 mW in each bank and 1.0 mW in the pose table.
+
+Spare cells
+-----------
+
+Groups of spare cells are spread over the core so that a later fix can be
+made in the metal layers alone. Each group contains eight RVT cells, placed
+side by side in one row, from west to east:
+
+=============  ========================  ==========================================
+kind           cell                      use in a metal-only change
+=============  ========================  ==========================================
+``flop``       ``DFFHQNx1_ASAP7_75t_R``  a register without scan, output inverted
+``nand2``      ``NAND2x1_ASAP7_75t_R``   a two-input NAND
+``nor2``       ``NOR2x1_ASAP7_75t_R``    a two-input NOR
+``tie``        ``TIELOx1_ASAP7_75t_R``   holds every input of the group low
+``inverter1``  ``INVx1_ASAP7_75t_R``     an inverter
+``inverter2``  ``INVx1_ASAP7_75t_R``     an inverter
+``buffer``     ``BUFx2_ASAP7_75t_R``     a buffer
+``ao22``       ``AO22x1_ASAP7_75t_R``    an AND-OR, or a multiplexer with its select
+                                         and its inverse
+=============  ========================  ==========================================
+
+The cells of group ``n`` are named ``spare_n_kind`` (for example
+``spare_17_nand2``), and the tie cell drives the group's one net,
+``spare_n_low``, which holds the group's 12 data inputs low. The net is not
+named after its tie cell, since a Verilog netlist cannot hold a net and an
+instance of one name. The spare flip-flop's ``CLK`` is on ``clk`` and gets a
+leaf of the clock tree like any ungated register, so that a change which
+uses it needs no clock wiring, and the timer sees no unclocked register. It
+is on no scan chain. Every output is left open. The tie cell counts as a
+spare, so the groups add 880 cells, about 1% of the placed cells.
+
+The clock tree stage lays the groups as soon as it has read the repaired
+placement. The grid divides the core into columns and rows of at most 16 um,
+which gives 12 columns of 15.48 um and 10 rows of 15.50 um. Column ``i``
+stands at x = 9.90 + 15.48 i um and row ``j`` at y = 9.91 + 15.50 j um. A
+grid point inside a macro or its 2.16 um halo gets no group. The group is
+centred on its point in the row under it, moved inside that row where the
+point lies near a keep-out, and legalized. Groups are numbered row by row
+from the south-west corner:
+
+=====  ========  ==========  =============================================
+row    y (um)    groups      columns without a group
+=====  ========  ==========  =============================================
+0      9.91      0 to 11     none
+1      25.41     12 to 22    10 (east bank column)
+2      40.91     23 to 33    10
+3      56.40     34 to 44    10
+4      71.90     45 to 55    10
+5      87.40     56 to 66    10
+6      102.90    67 to 77    10
+7      118.40    78 to 88    10
+8      133.89    89 to 98    0 (pose table) and 10
+9      149.39    99 to 109   0 (pose table)
+=====  ========  ==========  =============================================
+
+Every spare but the flip-flop, and every tie net, is marked dont_touch, so
+that no repair resizes, buffers or removes them. The flip-flop is left
+unmarked, since the clock tree stage moves its clock pin onto a leaf, which
+a dont_touch cell refuses. With its data input tied and its output open it
+lies on no timed path, so no repair takes it up.
+
+The spare cell check holds the final database to these limits:
+
+===========================  =====================  ==============================================
+figure                       limit                  derivation
+===========================  =====================  ==============================================
+groups                       one within 5 um of     half a group (1.5 um) where a group is moved
+                             every grid point       inside its row, and legalization
+                             outside a keep-out
+cells of a group             the eight kinds above  data inputs on the group's tie net, the
+                                                    flip-flop's clock on a clock net, outputs
+                                                    open
+nearest neighbour            at most 20.0 um        the block owner's spacing, of which the 16 um
+                                                    pitch leaves 4 um for legalization
+row site to nearest group    at most 16.0 um        one pitch. Inside the grid a site is at most
+                                                    11 um from a group, and beside a keep-out
+                                                    whose grid point has none, up to a pitch
+share of standard cells      0.8% to 1.2%           about 1%, taps, fill and macros aside
+===========================  =====================  ==============================================
+
+Distances are taken between group centres, the mean of the cells' centres,
+and the row sites are sampled every micron. On the repaired database of
+run 13 the spares moved at most 1.19 um in legalization, the farthest
+nearest neighbour was 15.63 um away, and the farthest row site lay 15.12 um
+from a group, just east of the pose table's keep-out.
 
 RTL freeze
 ----------

@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] liberty.tcl]
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 
+# Lay the spare cell groups
+source [file join [file dirname [info script]] spares.tcl]
+
 # Estimate clock wires on M5
 # The platform's clock estimate (51 ohm/um) is nearly three times M5's, which
 # makes the builder insert far more levels than the routed tree needs.
@@ -37,25 +40,82 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${suffix}_buffer -net_name ${suffix}_net
 }
 
-# Clone each clock gate whose registers spread beyond one cluster
-# One gate per enable drove registers up to 130 um apart, whose leaves broke
-# the clock slew limit (run 09). A gate's registers are halved across their
-# longer side until each group spans at most 30 um, and every group gets a
-# gate of its own at its centre, on the same clock, enable and test enable.
-proc split_sinks {sinks span} {
+# Split a group of sinks across its longer side until each part is small
+# Each sink is {iterm x y}. A part stops splitting once it spans at most
+# $span dbu and holds at most $count sinks.
+proc split_sinks {sinks span count} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($dx, $dy) <= $span || [llength $sinks] < 2} {
+  if {(max($dx, $dy) <= $span && [llength $sinks] <= $count) || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_sinks [lrange $sorted $half end] $span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+    [split_sinks [lrange $sorted $half end] $span $count]]
 }
-set gate_span [expr {30 * [$block getDbUnitsPerMicron]}]
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+proc place_at_centre {inst sinks} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Pick a leaf driver by the size of its group
+proc leaf_master {masters count} {
+  set db [ord::get_db]
+  if {$count <= $::leaf_small_sinks} {
+    return [$db findMaster [lindex $masters 0]]
+  }
+  return [$db findMaster [lindex $masters 1]]
+}
+
+# Size the leaves and the trunk
+# Every clock cell is SLVT, which takes about 5 ps off each of the eight
+# levels from the pin to a register at the slow corner.
+set leaf_span 24
+set leaf_sinks 24
+set leaf_small_sinks 8
+set leaf_gates {ICGx4DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set leaf_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_cluster_sinks 10
+set trunk_cluster_diameter 30
+set clock_max_wire 120
+
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set span [expr {round($leaf_span * $units)}]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Split and size the clock gates
+# Each gate drives its registers directly, so a gate is cloned for every
+# leaf group of its registers and sized for the group.
 set gates 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -63,265 +123,155 @@ foreach gate [$block getInsts] {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
+  set sinks [sinks_of $gated_net]
   if {[llength $sinks] == 0} {
     continue
   }
-  set groups [split_sinks $sinks $gate_span]
   set index 0
-  foreach group $groups {
+  foreach group [split_sinks $sinks $span $leaf_sinks] {
+    set master [leaf_master $leaf_gates [llength $group]]
     if {$index == 0} {
       set target $gate
+      $target swapMaster $master
     } else {
-      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      set target [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
       foreach pin {CLK ENA SE} {
         [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
       [$target findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      move_sinks $group $net
       incr clones
     }
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
-    $target setLocation $x $y
-    $target setPlacementStatus PLACED
+    place_at_centre $target $group
     incr index
   }
   incr gates
 }
-puts "Clock: $gates clock gates, $clones clones added for registers over [expr {$gate_span / [$block getDbUnitsPerMicron]}] um apart"
+puts "Clock: $gates clock gates, $clones clones for leaf groups of at most $leaf_sinks registers over $leaf_span um"
 
+# Give each group of ungated registers a leaf buffer
+set registers {}
+set macro_pins {}
+foreach sink [sinks_of $clock_net] {
+  set inst [[lindex $sink 0] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_pins $inst $sink
+  } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend registers $sink
+  }
+}
+set leaves 0
+foreach group [split_sinks $registers $span $leaf_sinks] {
+  set buffer [odb::dbInst_create $block [leaf_master $leaf_buffers [llength $group]] clock_leaf_$leaves]
+  set net [odb::dbNet_create $block clock_leaf_net_$leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  move_sinks $group $net
+  place_at_centre $buffer $group
+  incr leaves
+}
+puts "Clock: $leaves leaf buffers for [llength $registers] ungated registers"
+
+# Give each macro a leaf buffer beside its clock pins
+dict for {macro sinks} $macro_pins {
+  regsub -all {[^A-Za-z0-9]+} [$macro getName] _ suffix
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_leaf_buffer] ${suffix}_clock_buffer]
+  set net [odb::dbNet_create $block ${suffix}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  move_sinks $sinks $net
+  place_at_centre $buffer $sinks
+}
+puts "Clock: [dict size $macro_pins] macro leaf buffers"
+
+# Put the port buffer beside the clk pin
+# It drives the trunk to the tree's root in the middle of the core. Left to
+# the builder, the root's driver moved next to the root and the electrical
+# repair put a BUFx4f on the long port net (38 ps at the slow corner).
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clock_port_buffer]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+move_sinks [sinks_of $clock_net] $trunk_net
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $trunk_net
+$port_buffer setLocation [expr {max([$pin_box xMax], [[$block getCoreArea] xMin]) + $units}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+
+# Repair slew with the clock nets held
 source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
+set clock_nets [get_nets [list [$clock_net getName] clock_trunk]]
+set_dont_touch $clock_nets
 repair_design
+unset_dont_touch $clock_nets
 detailed_placement
+$port_buffer setPlacementStatus FIRM
 
-# Take the macros' clock pins off the net
-# The builder would give the nine SRAMs a tree of their own with a latency
-# far from the registers'. They are hung on the register tree afterwards.
-set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
-puts "Clock: [llength $macro_clock_pins] macro clock pins taken off clk"
-
-# Build the tree
-# Dummy loads are left out: the builder finds no master for its own dummy
-# inverter in this database (CTS-0118).
+# Build the trunk over the leaf drivers
+# Only the trunk net is given, so the builder balances every leaf driver
+# alike and leaves the nets below them as they are.
+unset_dont_use [list $clock_root_buffer $clock_trunk_buffer]
 clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list BUFx12_ASAP7_75t_L \
+  -clk_nets clock_trunk \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_trunk_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 20 \
-  -repair_clock_nets \
+  -sink_clustering_size $trunk_cluster_sinks \
+  -sink_clustering_max_diameter $trunk_cluster_diameter \
   -dont_use_dummy_load \
   -apply_ndr none
-
-# Give each macro a clock buffer of its own beside its clock pins
-# The buffer hangs on the net that feeds the nearest ungated register leaf,
-# so it stands at the leaves' depth. Only leaves that drive register clock
-# pins alone and reach clk through buffers alone are taken, so the macro is
-# never behind a clock gate and sees the latency of the registers around it.
-# Hung on the leaf itself, as before, the macros were clocked about 60 ps
-# after their registers at the slow corner.
-proc ungated_leaf {net clock_net} {
-  while {$net ne $clock_net} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set registers_only 0
-    }
-  }
-  if {$registers_only && [ungated_leaf $net $clock_net]} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list [[$inst findITerm A] getNet] $x $y]
-  }
-}
-if {[llength $leaves] == 0} {
-  error "the clock tree has no ungated leaf that drives registers alone"
-}
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {inst iterms} $macro_pins {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $best
-    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ suffix
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name ${suffix}_clock_buffer -net_name ${suffix}_clock
-  puts [format "Clock: %s on %s, beside a leaf %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
-}
-
-# Move registers off trunk nets onto the nearest leaf below
-# The builder leaves a few registers on nets that also drive tree buffers
-# (run 10: a merge-queue register on a level-4 net, whose BUFx12 drove six
-# leaves and a macro clock buffer over 33 x 27 um, broke the clock slew
-# limit at TT). Each goes to the nearest net below the same trunk, through
-# buffers only, that drives registers alone, so its gate stays the same.
-proc clock_output {inst} {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    return [[$inst findITerm GCLK] getNet]
-  }
-  return [[$inst findITerm Y] getNet]
-}
-proc clock_loads {net} {
-  set cells {}
-  set registers {}
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} {
-      lappend cells $inst
-    } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers $iterm
-    } else {
-      lappend others $iterm
-    }
-  }
-  return [list $cells $registers $others]
-}
-proc leaves_below {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach cell [lindex [clock_loads $current] 0] {
-      if {![string match BUF* [[$cell getMaster] getName]]} {
-        continue
-      }
-      set below [clock_output $cell]
-      lassign [clock_loads $below] cells registers others
-      if {[llength $cells] > 0} {
-        lappend pending $below
-      } elseif {[llength $others] == 0 && [llength $registers] > 0} {
-        lassign [$cell getLocation] x y
-        lappend leaves [list $below $x $y]
-      }
-    }
-  }
-  return $leaves
-}
-proc trunk_registers {clock_net} {
-  set found {}
-  set pending [list $clock_net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    lassign [clock_loads $net] cells registers others
-    foreach cell $cells {
-      lappend pending [clock_output $cell]
-    }
-    if {[llength $cells] > 0} {
-      foreach iterm $registers {
-        lappend found [list $iterm $net]
-      }
-    }
-  }
-  return $found
-}
-proc move_trunk_registers {clock_net} {
-  set moved 0
-  foreach item [trunk_registers $clock_net] {
-    lassign $item iterm net
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    foreach leaf [leaves_below $net] {
-      lassign $leaf leaf_net leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $leaf_net
-        set best_distance $distance
-      }
-    }
-    if {$best eq {}} {
-      puts "Clock: no leaf below [$net getName] for [[$iterm getInst] getName]"
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    puts [format "Clock: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
-      [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
-  }
-  puts "Clock: $moved registers moved off trunk nets"
-}
-move_trunk_registers $clock_net
+set_dont_use [list $clock_root_buffer $clock_trunk_buffer]
 
 # Buffer long clock wires
-# Estimated on M5, the tree left leaves of gated registers spread over up to
-# 140 um, whose routed clock slew reached 90 ps at the typical corner.
-repair_clock_nets -max_wire_length 80
-puts "Clock: [llength [trunk_registers $clock_net]] registers on trunk nets after wire repair"
+# The trunk from the port buffer to the root is about 95 um, and a buffer on
+# it would add a level to every register.
+repair_clock_nets -max_wire_length $clock_max_wire
+
+# Check that every register hangs below a leaf driver
+set pending [list $trunk_net]
+set trunk_buffers 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach sink [sinks_of $net] {
+    set inst [[lindex $sink 0] getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [regexp {^clock_leaf_|_clock_buffer$} $name]} {
+      continue
+    }
+    if {![string match BUF* $master]} {
+      error "$name ($master) is on the clock trunk"
+    }
+    lappend pending [[$inst findITerm Y] getNet]
+    incr trunk_buffers
+  }
+}
+puts "Clock: $trunk_buffers trunk buffers"
+
+# Hang each macro leaf buffer one level higher
+# Below a cluster buffer the macros came about 20 ps after the latest
+# registers, since their clock pins lie at the macro's edge. One level up
+# they are early, and the leaf balancing below brings them to the rest.
+foreach inst [$block getInsts] {
+  if {![string match *_clock_buffer [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set cluster [[$input getNet] getFirstOutput]
+  if {$cluster eq "NULL" || ![string match BUF* [[[$cluster getInst] getMaster] getName]]} {
+    continue
+  }
+  set above [[[$cluster getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $above
+  puts "Clock: [$inst getName] moved up to [$above getName]"
+}
 
 # Legalize the tree buffers
 detailed_placement
@@ -333,6 +283,72 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source [file join [file dirname [info script]] scan_timing.tcl]
 estimate_parasitics -placement
+report_clock_summary trunk
+
+# Delay the early leaves to the median
+# The latest arrival at a leaf's registers is compared with the median over
+# all leaves at the slow corner. A leaf more than $leaf_tolerance ps early
+# gets BUFx6f cells in front of its driver, one for each 18 ps it is early,
+# and a second pass mends what the first left. Without this the registers
+# of the early leaves were the capture ends of the worst setup paths, 30 to
+# 50 ps ahead of their launch registers. A BUFx2 in front of a gate's 5.7 fF
+# clock pin added about 30 ps and overshot the median.
+set leaf_tolerance 9
+set leaf_delay_cell BUFx6f_ASAP7_75t_SL
+set leaf_delay_step 18.0
+proc leaf_drivers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend leaves [list $inst CLK GCLK]
+    } elseif {[regexp {^clock_leaf_|_clock_buffer$} [$inst getName]]} {
+      lappend leaves [list $inst A Y]
+    }
+  }
+  return $leaves
+}
+proc leaf_arrival {inst output} {
+  set latest 0.0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival below [$inst getName]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+set arrivals [lsort -real [lmap leaf [leaf_drivers] {leaf_arrival [lindex $leaf 0] [lindex $leaf 2]}]]
+set leaf_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set delays 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set delayed 0
+  foreach leaf [leaf_drivers] {
+    lassign $leaf inst input output
+    set gap [expr {$leaf_target - [leaf_arrival $inst $output]}]
+    if {$gap <= $leaf_tolerance} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < max(1, round($gap / $leaf_delay_step))} {incr step} {
+      insert_buffer -buffer_cell $leaf_delay_cell -load_pins [get_pins [$inst getName]/$input] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+      [[$inst findITerm $input] getNet] setSigType CLOCK
+      incr delays
+    }
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Clock: pass %d, %d leaves delayed to the median %.1f ps, %d delay buffers in all" \
+    $pass $delayed $leaf_target $delays]
+}
+check_placement -verbose
 report_clock_summary cts
 
 # Stitch the chains again by clock arrival before hold repair

@@ -26,7 +26,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # Slew is repaired to 20% inside the limit, since the routed wires of a
 # long net came out 8% over it after a reroute (run 08).
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin $setup_margin -max_utilization 70
+# The margin is 20 ps, toward sign-off's aim of +20 ps at the slow corner.
+# Run 13 met setup here at +0.1 ps and signed off at +5.8 ps.
+repair_timing -setup -setup_margin 20 -max_utilization 70
 
 # Free the kit's hold buffers for hold repair alone
 # Without them, hold repair after the tree ran out at 15,409 buffers with

@@ -8,7 +8,7 @@ source_db=${DEMO_DB:?set DEMO_DB to a placed database with scan stitched and no 
 netlist=${SYNTH_NETLIST:?set SYNTH_NETLIST to the synthesized netlist}
 out=build/checks/faults
 openroad_run="openroad -no_init -no_splash -exit"
-demos=${*:-scan_cut scan_enable reset slvt utilization clock outline passthrough}
+demos=${*:-scan_cut scan_enable reset slvt utilization clock outline passthrough spares}
 mkdir -p "$out"
 [ -f "$source_db" ] || { echo "Demos: FAIL, no database $source_db"; exit 1; }
 
@@ -57,7 +57,7 @@ for demo in $demos; do
       echo "Fault: main_valid in market_pag_stream_out.sv keeps its value through reset"
       RTL_FILES=$files expect_failure reset scripts/check_reset_outputs.sh "$out/reset"
       ;;
-    slvt | outline)
+    slvt | outline | spares)
       make_fault "$demo" || exit 1
       CHECK_DB=$out/$demo.odb expect_failure "$demo" $openroad_run "scripts/check_$demo.tcl"
       ;;
@@ -72,7 +72,13 @@ for demo in $demos; do
       ;;
     clock)
       echo "Fault: $source_db has no clock tree"
-      CHECK_DB=$source_db expect_failure clock $openroad_run scripts/check_clock_tree.tcl
+      CHECK_DB=$source_db CLOCK_JSON=$out/clock.json expect_failure clock $openroad_run scripts/check_clock_tree.tcl
+
+      # Require the skew item on the worst network paths to fail as well
+      if ! grep -q '^Clock: slow worst-path skew .*: FAIL$' "$out/clock.log"; then
+        echo "Demo: clock: the worst-path skew item PASSED a bad input"
+        passed_bad=$((passed_bad + 1))
+      fi
       ;;
     *)
       echo "Demos: FAIL, no demo $demo"

@@ -91,6 +91,21 @@ switch $kind {
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $middle]
     puts "Fault: core cut to its south half, [$core dx] x [expr {$middle - [$core yMin]}] dbu"
   }
+  spares {
+    # Lay the spare groups as the clock tree stage does, then remove the middle one
+    source [file join [file dirname [info script]] .. flow spares.tcl]
+    set removed [expr {$group / 2}]
+    set tie_net [$block findNet spare_${removed}_low]
+    $tie_net setDoNotTouch 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_${removed}_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $tie_net
+    puts "Fault: spare group $removed removed, [expr {$group - 1}] of $group left"
+  }
   default {
     error "unknown fault $kind"
   }

@@ -7,9 +7,10 @@ DEMO_DB ?= $(FLOW_BUILD)/4_repair.odb
 CHECKS := build/checks
 
 .PHONY: checks check-scan-shift check-reset-outputs check-slvt check-utilization \
-  check-clock-tree check-outline check-fail-demos count-cells
+  check-clock-tree check-outline check-spares check-fail-demos count-cells
 
-checks: check-scan-shift check-reset-outputs check-slvt check-utilization check-clock-tree check-outline
+checks: check-scan-shift check-reset-outputs check-slvt check-utilization check-clock-tree check-outline \
+  check-spares
 
 # Scan shift through every chain of the netlist
 check-scan-shift:
@@ -47,6 +48,11 @@ check-clock-tree:
 check-outline:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_outline.tcl 2>&1 | tee $(CHECKS)/outline.log
+
+# Spare cell groups, their grid and spacing
+check-spares:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(CHECKS)/spares.log
 
 # Every check on a deliberate fault, which it must fail
 check-fail-demos:

@@ -34,13 +34,15 @@ while {[llength $pending] > 0} {
 # Sort every standard cell into one kind
 # Synthesis names its cells after their unit or with a bare number; every
 # other name is a cell that the flow added.
-set kinds {logic 0 scan_flops 0 scan_gates 0 clock_tree 0 clock_gates 0 hold_buffers 0 repair_buffers 0}
+set kinds {logic 0 scan_flops 0 scan_gates 0 clock_tree 0 clock_gates 0 hold_buffers 0 repair_buffers 0 spares 0}
 set physical 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr physical
+  } elseif {[regexp {^spare_} $name]} {
+    dict incr kinds spares
   } elseif {[dict exists $tree $name]} {
     dict incr kinds clock_tree
     if {[string match ICG* [$master getName]]} {

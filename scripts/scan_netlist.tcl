@@ -70,11 +70,11 @@ proc scan_gate_output {iterm} {
   return [[$inst findITerm Y] getNet]
 }
 
-# Count the flip-flops
+# Count the flip-flops, spares aside
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+  if {[regexp {^(SDF|DFF|DHL|DLL)} $master] && ![string match spare_* [$inst getName]]} {
     dict set flops [$inst getName] 0
   }
 }

@@ -22,6 +22,7 @@ units = [
 ]
 flow_groups = [
     ("clock", "clock tree buffers", 0x404040),
+    ("spare", "spare cells", 0x000000),
     ("hold", "hold buffers", 0x808080),
     ("buffer", "port, repair and tie cells", 0xA8A8A8),
     ("tap", "taps and row ends", 0xCCCCCC),
@@ -44,8 +45,10 @@ def group_of(kind, name):
     unit = name.split("/")[0]
     if unit in unit_names:
         return unit
-    if re.match(r"(clkbuf|clkload|delaybuf)|.*_clock_buffer", name):
+    if re.match(r"(clkbuf|clkload|delaybuf|clock_leaf_|clock_delay_|clock_port_buffer)|.*_clock_buffer", name):
         return "clock"
+    if name.startswith("spare_"):
+        return "spare"
     if re.match(r"hold\d|.*_hold\d+$", name):
         return "hold"
     return "buffer"
@@ -132,7 +135,7 @@ write_text("0.5 um larger on every side.", 2.4, legend_x, legend_y - 11.5)
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-order = ["fill", "tap"] + [name for name, _ in units if name != "u_passthru"] + ["buffer", "hold", "clock", "u_passthru"]
+order = ["fill", "tap"] + [name for name, _ in units if name != "u_passthru"] + ["buffer", "hold", "clock", "spare", "u_passthru"]
 colours = {key: colour for key, _, colour in entries}
 styles = [(layers[key], colours[key], 0) for key in order]
 styles += [(outline_layer, 0x000000, 1), (text_layer, 0x000000, 0)]
