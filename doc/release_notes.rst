@@ -1,19 +1,43 @@
 Release notes
 =============
 
+Market-PAG 1.1, in preparation
+------------------------------
+
+Release 1.1 is a base-layer re-spin of 1.0 with the RTL and the outline
+unchanged. It has not been built by a release run yet, so nothing in it is
+signed off, and 1.0 below remains the signed-off release. The flow at the
+head of the repository differs from 1.0 in three ways:
+
+* The clock tree is rebuilt on leaf drivers (the specification's Clock tree
+  section). Every register is seven levels from the pin, a clock gate drives
+  its registers directly, and early leaves are delayed to the median. At the
+  clock tree stage of preview 14c, on estimated wires, the latest insertion
+  is 280.4 ps at SS against run 13's 397.9 ps at the same stage, and the
+  tree has 1,548 cells against 3,683.
+* 110 groups of eight RVT spare cells stand on a 15.5 um grid for
+  metal-only changes (the specification's Spare cells section), held by
+  ``make check-spares``.
+* Global-route setup repair keeps a 20 ps margin.
+
+Its figures will come from one ``make signoff`` in a clean clone at one
+commit, and ``scripts/release_table.py`` will print them against run 13.
+
 Market-PAG 1.0
 --------------
 
-Release 1.0 is the ``market_pag`` hard macro at tag ``v1.0``: the lidar
+Release 1.0 is the ``market_pag`` hard macro at commit 1964c09: the lidar
 point aggregator at ``W = 8`` in ASAP7 at 1.0 GHz, one flat level with nine
 SRAM macros and a 288-bit pass-through bus. Its layout was built by run 13,
 one ``make signoff`` in a clean clone of commit 7359824, untouched while it
 ran. ``make views``, ``make check-views`` and ``make network-report`` then
-ran on its final database, and the views' own check passed. The tagged
-commit adds to 7359824 only the records, documents, the layout picture and
-the renewed ``runs/signoff.csv`` of that run. Every flow script, constraint,
-RTL file and locked limit is the same, so a clean checkout of the tag
-rebuilds the same stages.
+ran on its final database, and the views' own check passed. Commit 1964c09
+adds to 7359824 only the records, documents, the layout picture and the
+renewed ``runs/signoff.csv`` of that run. Every flow script, constraint,
+RTL file and locked limit is the same, so a clean checkout of 1964c09
+rebuilds the same stages. The repository carries no tags. An earlier
+version of these notes named a tag ``v1.0``, which the repository does not
+hold.
 
 The views are written into the build folder (``build/flow/views``) and are
 not committed: GDS with fill, LEF abstract, Liberty models for SS, TT and
@@ -72,8 +96,8 @@ What stays open
 Rebuilding the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``make signoff`` and then ``make views`` in a clean checkout of the
-tag, with the tools that the README lists. The scripts pin four threads,
+Run ``make signoff`` and then ``make views`` in a clean checkout of commit
+1964c09, with the tools that the README lists. The scripts pin four threads,
 and eight for detailed routing and the ECO rounds. Run 13's stages up to
 detailed routing were byte-equal to run 12's, built from the same inputs
 at an earlier commit, so a rebuild on this machine is expected to give the

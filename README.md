@@ -19,17 +19,25 @@ the north and south edges.
 
 ## Status
 
-The block is signed off. Run 13 rebuilt every stage with one `make
+Release 1.0 is signed off. Run 13 rebuilt every stage with one `make
 signoff` in a clean clone of commit 7359824, untouched while it ran, and
 its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed (frozen,
-antenna, rebuilt, levels and faults have nothing to judge). Release 1.0 is
-tagged `v1.0` on the commit that records it (`doc/release_notes.rst`). The
-figures below come from run 13 (commit 7359824), and its record is
-`runs/13_release.rst`.
+antenna, rebuilt, levels and faults have nothing to judge). The release is
+commit 1964c09, which records that run (`doc/release_notes.rst`); the
+repository carries no tags. The table below gives run 13's figures
+(commit 7359824), and its record is `runs/13_release.rst`.
 
-`make checks` fails on one own check, the clock tree's, whose insertion and
-port-register spread aims three attempts have missed. It stays listed in
-`signoff/pending` with its figures.
+The head of the repository is release 1.1 in preparation and is not
+signed off. Its flow builds a new clock tree on leaf drivers and lays 110
+groups of spare cells (the specification's Clock tree and Spare cells
+sections). No `make signoff` has run on it yet. Its clock tree stage, run
+as preview 14c on run 13's placement, gives a latest insertion of 280.4 ps
+at SS on estimated wires (`runs/14_clock_tree.rst`).
+
+In run 13, `make checks` fails on one own check, the clock tree's, whose
+insertion and port-register spread aims three attempts had missed. It
+stays listed in `signoff/pending` with its figures until a release run of
+the new tree has been judged.
 
 | target | specification | measured | source |
 |---|---|---|---|
