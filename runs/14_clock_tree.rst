@@ -1,0 +1,108 @@
+Run 14: clock tree on leaf drivers, and spare cells
+===================================================
+
+Release 1.0 (run 13) signed off with a clock tree of 443.4 ps latest
+insertion at SS against an aim of 300 ps, port registers spread over
+58.7 ps against 30, and launch clocks 48 to 88 ps later than capture clocks
+on the twenty worst setup paths. This run replaces the tree's structure and
+adds spare cells. Every idea was judged at the clock tree stage, and the
+chosen one at global route and beyond, all started from run 13's saved
+repair-stage database (commit 7359824), so the netlist and placement are
+run 13's.
+
+Cause
+-----
+
+In run 13 the tree builder saw the 640 clock gates as macro sinks and the
+2,943 ungated registers as a second set. It built one tree to the gates,
+another to the registers, and a tree of two levels below every gate, then
+balanced the register tree to the gated branches with delay buffers. The
+latest register was eleven cells from the pin:
+
+.. code-block:: text
+
+   clk (in)                     28.2
+   wire12984   BUFx4f_L         68.1   repair buffer on the port net
+   clkbuf_0_clk BUFx24_L       110.9   root, in the middle of the core
+   ... four trunk levels ...   268.7
+   clkbuf_leaf_40_clk           305.1
+   u_data_gate.u_icg ICGx1_R    343.7   the gate, RVT
+   clkbuf_0_..._data_clk        380.4   the gate's own tree
+   clkbuf_3_3_0_..._data_clk    410.5   (nominal, slow corner, routed)
+
+Fix
+---
+
+Every register is now the same number of levels from the pin
+(the specification's Clock tree section). Clock gates are cloned for every
+leaf group of at most 24 registers within 24 um and drive their registers
+directly, ungated registers and macros hang on leaf buffers of matching
+delay, and the tree builder grows one SLVT H-tree over all leaf drivers
+from a port buffer fixed beside the pin. Early leaves then get ``BUFx6f``
+cells in front of their driver until they are within 9 ps of the median.
+
+Trials
+------
+
+Each trial ran the new tree on run 13's repair-stage database and the own
+clock check on its result, with clock wires estimated on M5. Insertion is
+the latest arrival with the 5% late derate, as the check reads it.
+
+=======  ===============================================  ==========  ===========  ===========
+trial    change                                           insertion   port spread  port spread
+                                                          SS (ps)     SS (ps)      FF (ps)
+=======  ===============================================  ==========  ===========  ===========
+e1       leaf drivers in LVT, BUFx16f trunk               342.9       37.6         24.0
+e2       smaller groups, BUFx24 trunk, clusters of 4      363.1       21.9         22.1
+e3       every clock cell SLVT, own port buffer           332.2       43.4         32.2
+e6       as e3, clusters of 10 within 30 um               324.9       26.5         22.3
+e7       as e3, no clusters                               328.7       44.0         45.5
+e8       as e6, port buffer fixed at the pin              286.6       26.5         22.3
+e9       as e8, groups of 32 within 30 um                 304.3       47.6         41.6
+e10      as e8, clusters of 8 within 24 um                290.6       45.5         33.8
+14b      as e8, macros one level up, BUFx2 balance        291.8       32.3         24.1
+14c      as 14b, BUFx6f balance within 9 ps               280.4       20.1         17.0
+=======  ===============================================  ==========  ===========  ===========
+
+In e3 to e7 the tree builder moved the port buffer next to the root, and
+the electrical repair then put a ``BUFx4f`` on the 95 um port net (38 ps);
+fixing the buffer's place took 38 ps off every register (e8). In 14b a
+``BUFx2`` in front of a gate's 5.7 fF clock pin added about 30 ps and
+overshot the median, so the latest register moved later; ``BUFx6f`` adds
+about 18 ps. Trials e4, e5 and e11 varied the flavour and group sizes and
+came out between e1 and e8.
+
+Preview 14c
+-----------
+
+Preview 14c is the committed flow (commit 99e64ba) from the clock tree
+stage on, in a copy of the repository holding run 13's stages up to the
+repair stage. At the clock tree stage:
+
+==========================================  ===========  ===========
+figure                                      run 13       14c
+==========================================  ===========  ===========
+latest arrival, SS, stage report [1]_       397.9        258.7
+spread of all registers, SS, stage report   92.5         24.6
+latest insertion, SS, own check                          280.4
+port-register spread, SS / FF, own check                 20.1 / 17.0
+worst-path skew less CRPR, SS / FF                       33.8 / 24.8
+clock tree cells                            3,683        1,548
+clock gates                                 640          1,045
+hold buffers after the stage                1,336        607
+==========================================  ===========  ===========
+
+.. [1] midway between early and late arrival, as ``report_clock_summary``
+   prints it; the own check did not run on run 13 at this stage.
+
+Twelve of the twenty worst paths still have more than 25 ps of skew at SS
+on the estimate. Their capture registers sit on leaves just inside the 9 ps
+tolerance and their launch registers on leaves above the median, which the
+balance does not touch.
+
+Not yet run
+-----------
+
+No ``make signoff`` has run on this tree. The figures above are estimates
+of the clock tree stage; the routed figures of preview 14c follow below
+where they were reached in this session.
