@@ -24,6 +24,22 @@ set locked [lock_placed_cells]
 # Start the router's incremental mode
 global_route -start_incremental
 
+# Take the wires off every signal net
+# With only the changed nets' wires removed, the detailed router found 77
+# nets whose kept wires no longer met their new guides (checkConnectivity
+# break, pin not visited), so every signal net is routed again on its guide.
+# The wires come off before the repairs, because repair_timing sets its own
+# parasitics source for a routed design, in place of the estimate below.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "Timing: eco: $rerouted nets to route again"
+
 # Delay the leaves of early port registers, on the routed arrivals
 # The cell is a BUFx2. Run 12 put the kit's delay cell HB1xp67 there: routed,
 # it took 38 ps at the fast corner before a stream-out leaf, and 12 hold
@@ -38,6 +54,17 @@ global_route -start_incremental
 # read: the mean moves by under 1 ps.
 balance_port_registers 30 BUFx2_ASAP7_75t_R
 
+# Estimate each net that the repairs make or change
+# Without a source the repairs timed a new net on its pin loads alone. In
+# run 13 hold15763 (HB4xp67) drove 1.0 fF in 120 ps there and 5.0 fF in
+# 148 ps once routed, and u_network/u_merger/b_pop[5] went from +14.9 to
+# -53.9 ps. The estimate is from placement, because the global routes kept
+# in the routed database do not reach every pin (RSZ-0074). Nets that no
+# repair changes keep their extracted wires, and so do the clock nets of the
+# leaf delays above: estimated, they moved hold at the fast corner from
+# -6.4 to -21.0 ps on run 13's database.
+est::set_parasitics_src placement
+
 # Repair slew, then setup, then hold with the kit's hold buffers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 # Slew is repaired to 20% inside the limit, since the routed wires of a
@@ -45,28 +72,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
 repair_design -slew_margin 20
 # Buffers are kept, since a removed cell would leave a stale entry in the
 # list of locked cells.
-# The margin is 10 ps: in run 11 this repair ended at +0.2 ps and the
-# reroute below left -8.5 ps.
-repair_timing -setup -setup_margin 10 -max_utilization 75 -skip_buffer_removal
+# The margin is 30 ps, for sign-off's aim of +20 ps at the slow corner: in
+# run 11 this repair ended at +0.2 ps and the reroute below left -8.5 ps.
+repair_timing -setup -setup_margin 30 -max_utilization 75 -skip_buffer_removal
+# Hold repair keeps 20 ps of setup slack, so that it does not take back what
+# the setup repair left for the reroute. Its own margin is 10 ps, for
+# sign-off's aim of +6 ps at the fast corner.
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -setup_margin 20 -hold_margin 10 -max_utilization 75
 set_dont_use {HB*}
+
+# Report timing as the repair saw it
+report_timing_summary eco_repair
+
 # Legalize new and resized cells around the locked ones
 legalize_around_locked $locked
 
-# Take the wires off every signal net
-# With only the changed nets' wires removed, the detailed router found 77
-# nets whose kept wires no longer met their new guides (checkConnectivity
-# break, pin not visited), so every signal net is routed again on its guide.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "Timing: eco: $rerouted nets to route again"
+# Route the new and changed nets globally
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route the changed nets and fill the rows again

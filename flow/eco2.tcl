@@ -51,9 +51,10 @@ global_route -start_incremental
 # Swap threshold flavours on setup paths
 # The swapped cells' nets are routed globally again before the next edits.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*}
-# The margin is 5 ps: in run 11 the swaps met setup by +0.5 ps here, and the
-# reroute of the swapped cells' nets left -0.9 ps at a clock gate's enable.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+# The margin is 25 ps, for sign-off's aim of +20 ps at the slow corner. In
+# run 11 the swaps met setup by +0.5 ps here, and the reroute of the swapped
+# cells' nets left -0.9 ps at a clock gate's enable.
+repair_timing -setup -setup_margin 25 -sequence vt_swap -skip_last_gasp
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 
@@ -65,7 +66,8 @@ global_route -start_incremental
 # the misses left after the reroute of run 08 (at most 11 ps), and it goes
 # only where the pin's setup slack leaves room.
 # The names are taken first, since an edit frees the found paths.
-set hold_margin 5
+# The margin is 10 ps, for sign-off's aim of +6 ps at the fast corner.
+set hold_margin 10
 set names {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
                     -endpoint_path_count 1 -slack_max $hold_margin] {
