@@ -401,7 +401,10 @@ the registers, at every corner, for sign-off. In the first ECO round, on the
 routed wires, each leaf whose earliest port register is more than 30 ps
 before that mean at the slow corner (arrival with the 5% late derate) gets
 one ``BUFx2`` in front of its leaf driver, which moves the whole leaf later.
-The timing repair of that round follows.
+Every other leaf whose earliest register is more than 12 ps before that
+mean then gets one ``BUFx6f`` in front of its driver for each 18 ps, since
+the tree stage balances its leaves on estimated wires only. The timing
+repair of that round follows.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered once,
 and a two-stage tree, replicated for each group of units, resets the rest.

@@ -54,6 +54,51 @@ puts "Timing: eco: $rerouted nets to route again"
 # read: the mean moves by under 1 ps.
 balance_port_registers 30 BUFx2_ASAP7_75t_R
 
+# Delay every early leaf, on the routed arrivals
+# The clock tree stage balances its leaves on estimated wires. Routed, in
+# preview 14c, the registers of the earliest leaves were about 20 ps ahead
+# of the mean at the slow corner, and they were the capture ends of all
+# twenty worst setup paths (skew less CRPR up to 44.7 ps). Each leaf whose
+# earliest register is more than 12 ps before the mean gets one BUFx6f for
+# each 18 ps, in front of its driver.
+set arrivals {}
+set earliest {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < 0} {
+    error "no clock arrival at [$inst getName]/CLK"
+  }
+  set net [[$inst findITerm CLK] getNet]
+  lappend arrivals $arrival
+  if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+    dict set earliest $net $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set delayed 0
+set delays 0
+dict for {net arrival} $earliest {
+  if {$arrival >= $mean - 12.0} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  lassign [$driver getLocation] x y
+  for {set step 0} {$step < max(1, round(($mean - $arrival) / 18.0))} {incr step} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins [$driver getName]/$input] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name leaf_delay_$delays -net_name leaf_delay_net_$delays
+    [[$driver findITerm $input] getNet] setSigType CLOCK
+    incr delays
+  }
+  incr delayed
+}
+puts [format "Clock: %d leaves more than 12 ps before the mean %.1f ps delayed by %d buffers" \
+  $delayed $mean $delays]
+
 # Estimate each net that the repairs make or change
 # Without a source the repairs timed a new net on its pin loads alone. In
 # run 13 hold15763 (HB4xp67) drove 1.0 fF in 120 ps there and 5.0 fF in
