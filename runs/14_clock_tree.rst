@@ -100,9 +100,35 @@ on the estimate. Their capture registers sit on leaves just inside the 9 ps
 tolerance and their launch registers on leaves above the median, which the
 balance does not touch.
 
+Preview 14c, routed
+-------------------
+
+Global route met setup at +19.8 ps with its new 20 ps margin (run 13:
++0.1 ps), from -43.7 ps before its repair (run 13: -75.7 ps), and hold at
++5.0 ps. Its clock report read a latest arrival of 269.9 ps (midway, SS).
+Detailed routing left no marker in 67 minutes. The own clock check on the
+routed database, before the ECO rounds:
+
+.. code-block:: text
+
+   Clock: slow insertion max 273.3 ps, limit 300 ps: pass
+   Clock: slow port register skew 28.9 ps, limit 30 ps: pass
+   Clock: fast insertion max 193.0 ps, limit 300 ps: pass
+   Clock: fast port register skew 22.9 ps, limit 30 ps: pass
+   Clock: slow worst-path skew 44.7 ps (path 20), 18 of 20 paths over, limit 25 ps: FAIL
+   Clock: fast worst-path skew 33.2 ps (path 20), 5 of 20 paths over, limit 25 ps: FAIL
+
+The routed insertion came out below the stage's estimate (280.4 ps). All
+twenty worst paths end in the row sorter's ``held`` registers, whose leaves
+arrive about 20 ps before the mean once routed, inside the stage's 9 ps
+tolerance on the estimate. The first ECO round therefore now delays every
+leaf that is more than 12 ps early on the routed arrivals (commit
+909359c). On 14c's routed database it delayed 61 leaves, and its repairs
+then read setup +31.0 ps and hold +10.0 ps on their estimates.
+
 Not yet run
 -----------
 
-No ``make signoff`` has run on this tree. The figures above are estimates
-of the clock tree stage; the routed figures of preview 14c follow below
-where they were reached in this session.
+No ``make signoff`` has run on this tree, and the second ECO round, the
+final stage and sign-off did not run on preview 14c in this session. The
+figures above are not sign-off figures.

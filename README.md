@@ -30,9 +30,13 @@ repository carries no tags. The table below gives run 13's figures
 The head of the repository is release 1.1 in preparation and is not
 signed off. Its flow builds a new clock tree on leaf drivers and lays 110
 groups of spare cells (the specification's Clock tree and Spare cells
-sections). No `make signoff` has run on it yet. Its clock tree stage, run
-as preview 14c on run 13's placement, gives a latest insertion of 280.4 ps
-at SS on estimated wires (`runs/14_clock_tree.rst`).
+sections). No `make signoff` has run on it yet. Preview 14c ran its
+stages from the clock tree to detailed routing on run 13's placement
+(`runs/14_clock_tree.rst`). On that routed database, before the ECO
+rounds, the own clock check reads a latest insertion of 273.3 ps at SS
+(aim 300), port-register spreads of 28.9 ps at SS and 22.9 ps at FF (aim
+30), and up to 44.7 ps of skew on the twenty worst paths (aim 25), which
+the first ECO round now addresses.
 
 In run 13, `make checks` fails on one own check, the clock tree's, whose
 insertion and port-register spread aims three attempts had missed. It
