@@ -126,9 +126,25 @@ leaf that is more than 12 ps early on the routed arrivals (commit
 909359c). On 14c's routed database it delayed 61 leaves, and its repairs
 then read setup +31.0 ps and hold +10.0 ps on their estimates.
 
+The first ECO round on preview 14c (commit 909359c's flow, 77 minutes at
+8 threads) rerouted with no marker and read setup +23.1 ps at SS and hold
++2.2 ps at FF on its extraction (run 13's round 1: -53.9 ps and -3.5 ps).
+The own clock check on its database:
+
+.. code-block:: text
+
+   Clock: slow insertion max 273.4 ps, limit 300 ps: pass
+   Clock: slow port register skew 28.5 ps, limit 30 ps: pass
+   Clock: fast insertion max 192.9 ps, limit 300 ps: pass
+   Clock: fast port register skew 23.1 ps, limit 30 ps: pass
+   Clock: slow worst-path skew 35.7 ps (path 1), 9 of 20 paths over, limit 25 ps: FAIL
+   Clock: fast worst-path skew 23.1 ps (path 16), 0 of 20 paths over, limit 25 ps: pass
+   Clock: tree of 1609 cells: 564 buffers, 0 inverters, 1045 clock gates, 0 delay cells
+
 Not yet run
 -----------
 
 No ``make signoff`` has run on this tree, and the second ECO round, the
-final stage and sign-off did not run on preview 14c in this session. The
+final stage and sign-off did not run on preview 14c in this session. Hold
+at +2.2 ps is left to the second round's 10 ps margin. The
 figures above are not sign-off figures.

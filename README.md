@@ -35,8 +35,11 @@ stages from the clock tree to detailed routing on run 13's placement
 (`runs/14_clock_tree.rst`). On that routed database, before the ECO
 rounds, the own clock check reads a latest insertion of 273.3 ps at SS
 (aim 300), port-register spreads of 28.9 ps at SS and 22.9 ps at FF (aim
-30), and up to 44.7 ps of skew on the twenty worst paths (aim 25), which
-the first ECO round now addresses.
+30), and up to 44.7 ps of skew on the twenty worst paths (aim 25). After
+the first ECO round, which now delays early leaves on the routed arrivals,
+it reads 273.4 ps, 28.5 and 23.1 ps, and 35.7 ps at SS (9 of 20 paths
+over) with 23.1 ps at FF, at setup +23.1 ps and hold +2.2 ps. The second
+ECO round and sign-off have not run on it.
 
 In run 13, `make checks` fails on one own check, the clock tree's, whose
 insertion and port-register spread aims three attempts had missed. It
