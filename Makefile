@@ -77,7 +77,7 @@ $(FLOW_BUILD)/4_repair.odb: $(FLOW_BUILD)/4_repair.key
 # Clock tree, with hold and setup repair
 cts: $(FLOW_BUILD)/5_cts.odb
 $(FLOW_BUILD)/5_cts.key: $(FLOW_BUILD)/4_repair.odb FORCE
-	$(call input_key,flow/cts.tcl flow/spares.tcl flow/scan.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/cts.tcl flow/spares.tcl flow/spare_grid.tcl flow/scan.tcl flow/scan_timing.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.key
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
 

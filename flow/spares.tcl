@@ -28,22 +28,10 @@ dict for {kind master_name} $spare_cells {
 }
 
 # Lay the grid over the core
-set spare_pitch 16.0
-set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
-set pitch_x [expr {double([$core dx]) / $columns}]
-set pitch_y [expr {double([$core dy]) / $rows}]
+source [file join [file dirname [info script]] spare_grid.tcl]
+lassign [spare_grid $block $spare_pitch $macro_halo] columns rows pitch_x pitch_y points
 
-# Collect the macro keep-outs and the row segments
-set halo [expr {round($macro_halo * $dbu)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
+# Collect the row segments
 set segments {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -59,58 +47,48 @@ set clock_port_net [[$block findBTerm clk] getNet]
 set group 0
 set skipped 0
 set targets {}
-for {set row 0} {$row < $rows} {incr row} {
-  set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+foreach point $points {
+  lassign $point x y blocked
   set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set blocked 0
-    foreach keepout $keepouts {
-      lassign $keepout x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set blocked 1
-      }
-    }
-    if {$blocked} {
-      incr skipped
-      continue
-    }
-
-    # Find the row segment under the grid point
-    set found {}
-    foreach segment [expr {[dict exists $segments $row_y] ? [dict get $segments $row_y] : {}}] {
-      lassign $segment x0 x1
-      if {$x >= $x0 && $x < $x1 && $x1 - $x0 >= $group_width} {
-        set found $segment
-      }
-    }
-    if {$found eq {}} {
-      error [format "no row under the spare grid point at %.2f %.2f um" \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-    lassign $found x0 x1 orient site
-    set left [expr {min(max($x - $group_width / 2, $x0), $x1 - $group_width)}]
-    set left [expr {$x0 + ($left - $x0) / $site * $site}]
-
-    # Place the cells side by side and tie every data input low
-    set tie_net [odb::dbNet_create $block spare_${group}_low]
-    dict for {kind master} $spare_masters {
-      set inst [odb::dbInst_create $block $master spare_${group}_$kind]
-      foreach iterm [$inst getITerms] {
-        if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock_port_net
-        } elseif {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
-          $iterm connect $tie_net
-        }
-      }
-      $inst setOrient $orient
-      $inst setLocation $left $row_y
-      $inst setPlacementStatus PLACED
-      dict set targets $inst [list $left $row_y]
-      incr left [$master getWidth]
-    }
-    incr group
+  if {$blocked} {
+    incr skipped
+    continue
   }
+
+  # Find the row segment under the grid point
+  set found {}
+  foreach segment [expr {[dict exists $segments $row_y] ? [dict get $segments $row_y] : {}}] {
+    lassign $segment x0 x1
+    if {$x >= $x0 && $x < $x1 && $x1 - $x0 >= $group_width} {
+      set found $segment
+    }
+  }
+  if {$found eq {}} {
+    error [format "no row under the spare grid point at %.2f %.2f um" \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  lassign $found x0 x1 orient site
+  set left [expr {min(max($x - $group_width / 2, $x0), $x1 - $group_width)}]
+  set left [expr {$x0 + ($left - $x0) / $site * $site}]
+
+  # Place the cells side by side and tie every data input low
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  dict for {kind master} $spare_masters {
+    set inst [odb::dbInst_create $block $master spare_${group}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $clock_port_net
+      } elseif {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
+        $iterm connect $tie_net
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+    dict set targets $inst [list $left $row_y]
+    incr left [$master getWidth]
+  }
+  incr group
 }
 global_connect
 puts [format "Spares: %d groups of %d cells, pitch %.2f x %.2f um, %d grid points in macro keep-outs" \

@@ -145,35 +145,13 @@ check "spares 0.8% to 1.2% of the standard cells" [expr {$share >= 0.008 && $sha
   [format "%d of %d, %.2f%%" $spare_cells $cells [expr {100 * $share}]]
 
 # Lay the grid points outside the macro keep-outs, as the flow does
-set spare_pitch 16.0
-set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
-set pitch_x [expr {double([$core dx]) / $columns}]
-set pitch_y [expr {double([$core dy]) / $rows}]
-set halo [expr {round($macro_halo * $dbu)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
+source [file join [file dirname [info script]] .. flow spare_grid.tcl]
+lassign [spare_grid $block $spare_pitch $macro_halo] columns rows pitch_x pitch_y grid
 set points {}
-for {set row 0} {$row < $rows} {incr row} {
-  set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set blocked 0
-    foreach keepout $keepouts {
-      lassign $keepout x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set blocked 1
-      }
-    }
-    if {!$blocked} {
-      lappend points [list $x $y]
-    }
+foreach point $grid {
+  lassign $point x y blocked
+  if {!$blocked} {
+    lappend points [list $x $y]
   }
 }
 
