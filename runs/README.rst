@@ -148,3 +148,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 83,315 cells, 13,844 um2, 1,566 hold buffers
      - ``13_release.rst``
+   * - 14
+     - 99e64ba to 909359c, stages from the clock tree on, started from run 13's repair-stage database (preview 14c)
+     - first ECO round; the second, the final stage and sign-off not run
+     - +23.1
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - not counted
+     - ``14_clock_tree.rst``
