@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set units [$block getDbUnitsPerMicron]
 set delayed 0
 set delays 0
 dict for {net arrival} $earliest {
@@ -89,7 +90,7 @@ dict for {net arrival} $earliest {
   lassign [$driver getLocation] x y
   for {set step 0} {$step < max(1, round(($mean - $arrival) / 18.0))} {incr step} {
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins [$driver getName]/$input] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name leaf_delay_$delays -net_name leaf_delay_net_$delays
     [[$driver findITerm $input] getNet] setSigType CLOCK
     incr delays
