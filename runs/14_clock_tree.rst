@@ -141,10 +141,94 @@ The own clock check on its database:
    Clock: fast worst-path skew 23.1 ps (path 16), 0 of 20 paths over, limit 25 ps: pass
    Clock: tree of 1609 cells: 564 buffers, 0 inverters, 1045 clock gates, 0 delay cells
 
-Not yet run
------------
+Preview 14d: second ECO round and sign-off
+------------------------------------------
 
-No ``make signoff`` has run on this tree, and the second ECO round, the
-final stage and sign-off did not run on preview 14c in this session. Hold
-at +2.2 ps is left to the second round's 10 ps margin. The
-figures above are not sign-off figures.
+Preview 14d is preview 14c carried on through the second ECO round, the
+final stage, GDS, ``make checks`` and the whole ``signoff run``, in the same
+folder and with the same scripts (commit 909359c's flow). Two ``make
+signoff`` processes ran in that folder at once, because the first was not
+stopped as intended. The first rebuilt the clock tree stage, whose key had
+changed, and the result
+was byte-equal to the saved database, so global route and later stages were
+kept. Both then ran the second ECO round side by side on the same input
+for about 45 minutes, until the one that had started the round later was
+stopped. The clock tree database of preview 14d is byte-equal to that of
+run 15, a clean clone of ba075d0 that was still running at the time of
+writing.
+
+The second round mended 61 hold endpoints with a delay cell and swapped 5
+cells to another threshold flavour. Its first routing attempt stopped on a
+pin that had lost its access point beside a new cell, and the second
+attempt routed with no marker:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_network/u_merger/g_lane\[3\].u_queue_a.rest\[119\]$_DFF_P_/D does not have access point
+   Route: eco2: attempt 2, log in build/flow/logs/6_eco2_route_2.log
+   Route: no marker left in build/flow/reports/eco2_drc.rpt
+   Timing: final: setup WNS 25.3 ps, TNS 0.0 ps at slow; hold WNS 9.9 ps at fast
+   Timing: final: 1132 hold buffers, 446 on functional paths, 686 on scan paths
+
+Every own check passes except the clock tree's path skew at SS. The spare
+check finds 880 spare cells (1.08%) in 110 complete groups, the farthest
+nearest neighbour 15.66 um away. The SLVT share is 3.1%. The clock check
+reads:
+
+.. code-block:: text
+
+   Clock: slow insertion max 273.4 ps, limit 300 ps: pass
+   Clock: slow port register skew 28.5 ps, limit 30 ps: pass
+   Clock: fast insertion max 192.9 ps, limit 300 ps: pass
+   Clock: fast port register skew 23.6 ps, limit 30 ps: pass
+   Clock: slow worst-path skew 35.9 ps (path 19), 15 of 20 paths over, limit 25 ps: FAIL
+   Clock: fast worst-path skew 23.1 ps (path 5), 0 of 20 paths over, limit 25 ps: pass
+   Clock: tree of 1609 cells: 564 buffers, 0 inverters, 1045 clock gates, 0 delay cells
+   Clock: levels of gated flip-flops    13756 pins  7: 12272, 8: 1442, 9: 42
+   Clock: levels of ungated flip-flops   3053 pins  7: 2320, 8: 725, 9: 8
+   Clock: levels of macro clock pins        9 pins  7: 3, 8: 6
+
+Run 13's tree, read by the same check, had 3,683 cells and put every
+register nine to eleven levels from the pin.
+
+The whole ``signoff run`` passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 13396, recorded as 13844 (within 277)
+   SIGNOFF FAIL market_pag (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check holds the main figures within 2% of ``runs/signoff.csv``,
+which still held run 13's. The new tree takes 2,074 cells out, so the cell
+area moved by 3.2%. A release run from a clone whose recorded figures are
+run 13's would fail the same way. ``signoff run --record`` was therefore run
+on preview 14d's database, and its figures were committed as the new
+record before the release run. Sign-off's own figures, against run 13
+(``scripts/release_table.py``):
+
+====================================  ===============  ==========  ===  ===========  ===
+Figure                                Aim              run 13      met  preview 14d  met
+====================================  ===============  ==========  ===  ===========  ===
+Latest insertion, SS                  at most 300 ps   443.4 ps    no   273.4 ps     yes
+Latest insertion, FF                  at most 300 ps   262.2 ps    yes  192.9 ps     yes
+Port-register spread, SS              at most 30 ps    58.7 ps     no   28.5 ps      yes
+Port-register spread, FF              at most 30 ps    52.2 ps     no   23.6 ps      yes
+Worst skew on the 20 worst paths, SS  at most 25 ps    74.9 ps     no   35.9 ps      no
+Worst skew on the 20 worst paths, FF  at most 25 ps    50.2 ps     no   23.1 ps      yes
+Setup slack, functional, SS           at least +20 ps  +5.8 ps     no   +25.3 ps     yes
+Setup slack, shift, SS                at least +20 ps  +7561.8 ps  yes  +7568.4 ps   yes
+Hold slack, functional, FF            at least +6 ps   +2.6 ps     no   +8.4 ps      yes
+Hold slack, shift, FF                 at least +6 ps   +2.6 ps     no   +8.4 ps      yes
+Clock power                           -                17.4 mW     -    15.3 mW      -
+Total power                           -                115.6 mW    -    113.7 mW     -
+Placed cells                          -                83,315      -    81,464       -
+Spare cells                           -                0           -    880          -
+Hold buffers                          -                1,566       -    1,132        -
+Clock tree cells                      -                3,683       -    1,609        -
+====================================  ===============  ==========  ===  ===========  ===
+
+Setup at SS is +25.3 ps (+182.6 ps at TT, +234.6 ps at FF) and hold at FF
++8.4 ps (+18.3 ps at TT, +30.7 ps at SS). Sign-off's port skew is 13.4 ps,
+its clock slew at TT 48.5 ps against 60 (run 13: 25.9 ps), and the IR drop
+1.55%. These are preview figures, not a release.

@@ -149,12 +149,12 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 83,315 cells, 13,844 um2, 1,566 hold buffers
      - ``13_release.rst``
    * - 14
-     - 99e64ba to 909359c, stages from the clock tree on, started from run 13's repair-stage database (preview 14c)
-     - first ECO round; the second, the final stage and sign-off not run
-     - +23.1
+     - 99e64ba to 909359c, stages from the clock tree on, started from run 13's repair-stage database (preview 14c, carried on as 14d)
+     - whole sign-off run (preview 14d): SIGNOFF FAIL on the record check only (cell area 3.2% under run 13's record); own clock check fails on path skew at SS (35.9 ps)
+     - +25.3
      - 0.0
-     - +2.2
+     - +8.4
      - 0
      - 0
-     - not counted
+     - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
      - ``14_clock_tree.rst``
