@@ -152,11 +152,17 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 ci: signoff-bench ci-flow signoff-early
 
 # Every stage to GDS, the project's own checks, and the whole sign-off run
-# A failing check does not stop the others; the target fails if any did.
+# The own checks run beside the sign-off run, which reads nothing of theirs,
+# and their output follows it. A failing check does not stop the others; the
+# target fails if any did.
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	@status=0; \
-	$(MAKE) -k checks || status=1; \
+	@mkdir -p build/checks; \
+	echo "Checks: own checks running, output in build/checks/make_checks.log"; \
+	$(MAKE) -k checks > build/checks/make_checks.log 2>&1 & checks=$$!; \
+	status=0; \
 	signoff run signoff/market_pag.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/make_checks.log; \
 	exit $$status
 
 clean:
