@@ -2,16 +2,16 @@ name,figure,value
 market_pag,bench_cycles,43577
 market_pag,bench_passthrough_latency_cycles,2
 market_pag,bench_points_per_cycle,1
-market_pag,cell_area_um2,13843.7
+market_pag,cell_area_um2,13396.4
 market_pag,core_area_um2,28797.5
 market_pag,die_area_um2,30288.3
 market_pag,excepted_endpoints,0
 market_pag,exceptions,2
-market_pag,hold_slack_ns,0.002615
+market_pag,hold_slack_ns,0.00844
 market_pag,outline_aspect,1.19356
 market_pag,period_ns,1
-market_pag,power_mw,115.619
-market_pag,setup_slack_ns,0.005839
+market_pag,power_mw,113.679
+market_pag,setup_slack_ns,0.025326
 market_pag,synth_cells,76232
-market_pag,timed_endpoints,70288
-market_pag,wire_length_um,617041
+market_pag,timed_endpoints,71098
+market_pag,wire_length_um,610109
