@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
-export FLOW_HOME FLOW_BUILD
+PLACE_PASSES ?= full
+export FLOW_HOME FLOW_BUILD PLACE_PASSES
 
 # RTL from design.json's file list, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
@@ -61,7 +62,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.key
 # Scan swap, placement, scan stitching and electrical repair
 place: $(FLOW_BUILD)/4_place.odb
 $(FLOW_BUILD)/4_place.key: $(FLOW_BUILD)/3_pdn.odb FORCE
-	$(call input_key,flow/place.tcl flow/scan.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME))
+	$(call input_key,flow/place.tcl flow/scan.tcl flow/timing.tcl flow/settings.tcl flow/liberty.tcl constraints/*.sdc $<,$(FLOW_HOME) PLACE_PASSES=$(PLACE_PASSES))
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.key
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 
@@ -149,7 +150,10 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 	signoff run signoff/market_pag.toml --early $(FLOW_BUILD)/4_place.odb
 
 # What CI runs
-ci: signoff-bench ci-flow signoff-early
+# CI places without the timing- and routability-driven passes, in a build
+# folder of its own, so that no later stage starts from its placement.
+ci: signoff-bench
+	$(MAKE) ci-flow signoff-early FLOW_BUILD=build/ci PLACE_PASSES=quick
 
 # Every stage to GDS, the project's own checks, and the whole sign-off run
 # The own checks run beside the sign-off run, which reads nothing of theirs,

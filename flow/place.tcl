@@ -124,9 +124,19 @@ place_passthrough_stage cam_npu_out QN south $passthrough_rows
 # The placer may not buffer scan_en while SI hangs on it: buffers that fed
 # only SI would lose their loads at stitching, and removing them leaves the
 # resizer with stale pins (ORD-2018).
+# CI's quick placement (PLACE_PASSES=quick) leaves both passes out. It only
+# feeds the floorplan, scan and early sign-off checks, and takes about 3
+# minutes instead of 40.
+set place_passes [expr {[info exists ::env(PLACE_PASSES)] ? $::env(PLACE_PASSES) : "full"}]
 set scan_enable_net [get_nets scan_en]
 set_dont_touch $scan_enable_net
-global_placement -timing_driven -routability_driven -density $place_density
+if {$place_passes eq "full"} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} elseif {$place_passes eq "quick"} {
+  global_placement -density $place_density
+} else {
+  error "PLACE_PASSES is '$place_passes', not full or quick"
+}
 unset_dont_touch $scan_enable_net
 
 # Stitch the chains by location and check the constraints on the final netlist
