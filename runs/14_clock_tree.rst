@@ -232,3 +232,55 @@ Setup at SS is +25.3 ps (+182.6 ps at TT, +234.6 ps at FF) and hold at FF
 +8.4 ps (+18.3 ps at TT, +30.7 ps at SS). Sign-off's port skew is 13.4 ps,
 its clock slew at TT 48.5 ps against 60 (run 13: 25.9 ps), and the IR drop
 1.55%. These are preview figures, not a release.
+
+Skew on the twenty worst paths
+------------------------------
+
+Preview 14d's final database was read again with the own clock check's
+constraints and extraction, once as the check reads it and once with every
+derate set to 1.0. The split below reproduces the check's 40 path figures to
+0.1 ps. The exploratory scripts were not committed.
+
+On the 14 failing paths that part at the root, the launch register's clock
+is only 2.6 to 7.3 ps later than the capture register's without derates.
+The rest of the 33 to 36 ps is pessimism on the part of the tree that the
+two clocks do not share, about 180 ps on each side:
+
+* The 5% derate, late on the launch side and early on the capture side,
+  about 17 ps.
+* The Liberty capacitance ranges of the clock pins, about 13 ps. The slow
+  corner's ``ICGx8DC`` CLK pin is 3.66 to 5.87 fF, and the timer takes the
+  low end for early arrivals and the high end for late ones. Each cluster
+  buffer drives about ten gates, so its load is 33 to 37 fF early and 53 to
+  59 fF late.
+
+A pair that parts at the root therefore reads about 30 ps at SS even with
+no nominal skew, so a tighter balance cannot meet the 25 ps aim. A pair
+that parts at the fifth level carries about 16 ps. At FF the same pairs
+read 12.3 to 23.1 ps. The root's first split runs through the row sorter,
+which leaves 176 of its 512 registers on one side and 336 on the other.
+
+Trials on a copy of the database in memory, with new nets estimated from
+placement and nothing legalized or rerouted:
+
+========================================================  =========  =====  ========
+trial                                                     worst, SS  over   hold, FF
+========================================================  =========  =====  ========
+as built                                                  35.9       15     +9.9
+buffer before the 7 capture leaves (capture later)        48.8       20     +0.1
+non-DC gates (``ICGx5``, ``ICGx4``) on the 1,045 leaves   39.6       14     +4.8
+as above, ungated leaf buffers one size down              37.7       13     +4.8
+as above, left-half sorter and merger gates on the        34.8       8      -9.1
+right-half branches
+========================================================  =========  =====  ========
+
+Delaying the capture leaves fails because the sorter's registers feed each
+other. The non-DC gates cut the pessimism on root pairs to 24.6 to 28.2 ps,
+and their worst path is a delay buffer from the tree stage that no longer
+fits. The fix belongs in the clock tree stage: non-DC leaf gates, the
+sorter and each partial-merger rank under one branch, balance on routed
+arrivals to about 3 ps with a step matched to the load (a ``BUFx6f`` in
+front of an ``ICGx8DC`` adds about 26 ps at SS, not 18). These three are
+estimated to give 26 to 29 ps. One H-tree level fewer would take about 4 ps
+more off the pairs that part at the root. None of this has been tried at
+the clock tree stage.
