@@ -18,10 +18,39 @@ head of the repository differs from 1.0 in three ways:
 * 110 groups of eight RVT spare cells stand on a 15.5 um grid for
   metal-only changes (the specification's Spare cells section), held by
   ``make check-spares``.
-* Global-route setup repair keeps a 20 ps margin.
+* Global-route setup repair keeps a 20 ps margin, and the first ECO round
+  takes the routed wires off before its repairs and delays every leaf more
+  than 12 ps early on the routed arrivals.
 
-Its figures will come from one ``make signoff`` in a clean clone at one
-commit, and ``scripts/release_table.py`` will print them against run 13.
+Preview 14d ran this flow from the clock tree stage to the whole sign-off
+run on run 13's placement, in a folder that was not a clean clone. Its
+figures against run 13, printed by ``scripts/release_table.py``:
+
+====================================  ===============  ==========  ===  ===========  ===
+Figure                                Aim              run 13      met  preview 14d  met
+====================================  ===============  ==========  ===  ===========  ===
+Latest insertion, SS                  at most 300 ps   443.4 ps    no   273.4 ps     yes
+Latest insertion, FF                  at most 300 ps   262.2 ps    yes  192.9 ps     yes
+Port-register spread, SS              at most 30 ps    58.7 ps     no   28.5 ps      yes
+Port-register spread, FF              at most 30 ps    52.2 ps     no   23.6 ps      yes
+Worst skew on the 20 worst paths, SS  at most 25 ps    74.9 ps     no   35.9 ps      no
+Worst skew on the 20 worst paths, FF  at most 25 ps    50.2 ps     no   23.1 ps      yes
+Setup slack, functional, SS           at least +20 ps  +5.8 ps     no   +25.3 ps     yes
+Setup slack, shift, SS                at least +20 ps  +7561.8 ps  yes  +7568.4 ps   yes
+Hold slack, functional, FF            at least +6 ps   +2.6 ps     no   +8.4 ps      yes
+Hold slack, shift, FF                 at least +6 ps   +2.6 ps     no   +8.4 ps      yes
+Clock power                           -                17.4 mW     -    15.3 mW      -
+Total power                           -                115.6 mW    -    113.7 mW     -
+Placed cells                          -                83,315      -    81,464       -
+Spare cells                           -                0           -    880          -
+Hold buffers                          -                1,566       -    1,132        -
+Clock tree cells                      -                3,683       -    1,609        -
+====================================  ===============  ==========  ===  ===========  ===
+
+Its sign-off failed only the record check, on the cell area, which the new
+tree moved by 3.2% from run 13's record. ``runs/signoff.csv`` now holds
+preview 14d's figures. The figures of release 1.1 will come from one
+``make signoff`` in a clean clone at one commit.
 
 Market-PAG 1.0
 --------------

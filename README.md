@@ -30,21 +30,42 @@ repository carries no tags. The table below gives run 13's figures
 The head of the repository is release 1.1 in preparation and is not
 signed off. Its flow builds a new clock tree on leaf drivers and lays 110
 groups of spare cells (the specification's Clock tree and Spare cells
-sections). No `make signoff` has run on it yet. Preview 14c ran its
-stages from the clock tree to detailed routing on run 13's placement
-(`runs/14_clock_tree.rst`). On that routed database, before the ECO
-rounds, the own clock check reads a latest insertion of 273.3 ps at SS
-(aim 300), port-register spreads of 28.9 ps at SS and 22.9 ps at FF (aim
-30), and up to 44.7 ps of skew on the twenty worst paths (aim 25). After
-the first ECO round, which now delays early leaves on the routed arrivals,
-it reads 273.4 ps, 28.5 and 23.1 ps, and 35.7 ps at SS (9 of 20 paths
-over) with 23.1 ps at FF, at setup +23.1 ps and hold +2.2 ps. The second
-ECO round and sign-off have not run on it.
+sections). No release run has finished on it yet. Preview 14d ran its
+stages from the clock tree on, on run 13's placement, through both ECO
+rounds, `make checks` and the whole `signoff run` (`runs/14_clock_tree.rst`).
+Its sign-off failed only `record`, because `runs/signoff.csv` still held run
+13's cell area, 3.2% above the new one. The record now holds preview 14d's
+figures (`signoff run --record` on its database). Preview 14d's figures
+against run 13, printed by `scripts/release_table.py`:
 
-In run 13, `make checks` fails on one own check, the clock tree's, whose
-insertion and port-register spread aims three attempts had missed. It
-stays listed in `signoff/pending` with its figures until a release run of
-the new tree has been judged.
+| Figure | Aim | run 13 | met | preview 14d | met |
+|---|---|---|---|---|---|
+| Latest insertion, SS | at most 300 ps | 443.4 ps | no | 273.4 ps | yes |
+| Latest insertion, FF | at most 300 ps | 262.2 ps | yes | 192.9 ps | yes |
+| Port-register spread, SS | at most 30 ps | 58.7 ps | no | 28.5 ps | yes |
+| Port-register spread, FF | at most 30 ps | 52.2 ps | no | 23.6 ps | yes |
+| Worst skew on the 20 worst paths, SS | at most 25 ps | 74.9 ps | no | 35.9 ps | no |
+| Worst skew on the 20 worst paths, FF | at most 25 ps | 50.2 ps | no | 23.1 ps | yes |
+| Setup slack, functional, SS | at least +20 ps | +5.8 ps | no | +25.3 ps | yes |
+| Setup slack, shift, SS | at least +20 ps | +7561.8 ps | yes | +7568.4 ps | yes |
+| Hold slack, functional, FF | at least +6 ps | +2.6 ps | no | +8.4 ps | yes |
+| Hold slack, shift, FF | at least +6 ps | +2.6 ps | no | +8.4 ps | yes |
+| Clock power | - | 17.4 mW | - | 15.3 mW | - |
+| Total power | - | 115.6 mW | - | 113.7 mW | - |
+| Placed cells | - | 83,315 | - | 81,464 | - |
+| Spare cells | - | 0 | - | 880 | - |
+| Hold buffers | - | 1,566 | - | 1,132 | - |
+| Clock tree cells | - | 3,683 | - | 1,609 | - |
+
+These are preview figures from a folder that was not a clean clone, so they
+sign nothing off. Every own check passes on preview 14d except the clock
+tree's skew on the twenty worst paths at SS. Run 15, a clean clone of
+ba075d0 (the same flow), was stopped by the end of the session before its
+sign-off run; its clock tree database is byte-equal to preview 14d's.
+
+In run 13, `make checks` fails on one own check, the clock tree's. It
+stays listed in `signoff/pending` with preview 14d's figures until a release
+run of the new tree has been judged.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -91,19 +112,23 @@ hand-off views (`make views`, with their own check `make check-views`); the
 integration notes (`doc/integration.rst`); release 1.0.
 
 Open:
-- Clock insertion (443.4 ps at SS in run 13 against about 300) and
-  port-register spread (58.7 ps at SS, 52.2 at FF, against 30), by the own
-  check, listed in `signoff/pending`. Three attempts missed them (runs 06,
-  09 and 10). Sign-off's own port skew rule (50 ps) is met.
+- Release 1.1 has no release run yet. Preview 14d meets every clock and
+  margin aim of the release except one, but it was not built from a clean
+  clone at one commit.
+- Skew on the twenty worst setup paths at SS, by the own clock check: 35.9 ps
+  in preview 14d against 25 (74.9 ps in run 13), 15 of the 20 paths over.
+  It is listed in `signoff/pending`. At FF it reads 23.1 ps.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- The first ECO round's hold repair judges a new cell with its net
-  unrouted. In runs 12 and 13 it put a delay cell of about 148 ps at SS on
-  the same setup path (-53.9 ps after the reroute in run 13), which the
-  second round's threshold swaps recovered.
-- The margins are small: +5.8 ps of setup at SS and +2.6 ps of hold at FF.
 - CI takes about an hour, against the 20 minutes that the requirements aim
   at, most of it in placement.
+
+Closed at the head since run 13, in preview figures only: the first ECO
+round now takes the routed wires off before its repairs, so its hold repair
+judges every net on the same estimate. On preview 14c it read setup +31.0 ps
+and hold +10.0 ps before its reroute and +23.1 ps and +2.2 ps after it (run
+13: -53.9 ps of setup after the reroute). The clock insertion, the
+port-register spread and the setup and hold margins are met in preview 14d.
 
 ## Tools
 
@@ -127,10 +152,10 @@ database. `tb/run.sh w4` runs the testbench at W = 4.
 `make signoff` rebuilds every stage from a clean checkout (synthesis,
 floorplan, power grid, placement, setup repair, clock tree, global route,
 detailed route and fill, two ECO rounds on the routed wires, final
-extraction, GDS), runs the project's own checks (`make checks`: scan
+extraction, GDS), then runs the project's own checks (`make checks`: scan
 shift, four-state reset, SLVT share, utilization, clock insertion and skew,
-outline aspect) and then the whole `signoff run`. It takes about five
-hours on four to eight threads, needs about 20 GB of memory in detailed
+outline aspect, spare cells) beside the whole `signoff run`, whose output
+comes first. It takes about five and a half hours on four to eight threads, needs about 20 GB of memory in detailed
 routing, and fails while any check fails. `make check-fail-demos` shows
 each own check failing on a deliberate bad input.
 
