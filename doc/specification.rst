@@ -394,6 +394,13 @@ skew on each of the 20 worst paths     25 ps       launch arrival less capture a
                                                    common-path pessimism, the block owner's
 =====================================  ==========  ==============================================
 
+The path skew counts the 5% derate and the Liberty capacitance ranges of
+the clock pins on the part of the tree that launch and capture do not
+share. For two registers whose clocks part at the root, about 180 ps below
+it on each side, that alone is about 30 ps at the slow corner (preview 14d),
+so the aim can hold only where connected registers share a branch below the
+root.
+
 From the clock tree stage to the routed design, run 13's latest arrival grew
 by 4%, so the tree is built for about 280 ps at the stage. Port registers
 must also be clocked within 5% of the period (50 ps) of the mean arrival at
