@@ -151,9 +151,17 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 
 # What CI runs
 # CI places without the timing- and routability-driven passes, in a build
-# folder of its own, so that no later stage starts from its placement.
-ci: signoff-bench
-	$(MAKE) ci-flow signoff-early FLOW_BUILD=build/ci PLACE_PASSES=quick
+# folder of its own, so that no later stage starts from its placement. The
+# function checks run beside the flow, and their output follows it.
+ci:
+	@mkdir -p build; \
+	echo "CI: sign-off function checks running, output in build/signoff_bench.log"; \
+	$(MAKE) signoff-bench > build/signoff_bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) ci-flow signoff-early FLOW_BUILD=build/ci PLACE_PASSES=quick || status=1; \
+	wait $$bench || status=1; \
+	cat build/signoff_bench.log; \
+	exit $$status
 
 # Every stage to GDS, the project's own checks, and the whole sign-off run
 # The own checks run beside the sign-off run, which reads nothing of theirs,

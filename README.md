@@ -147,7 +147,10 @@ This is what CI runs: `signoff run signoff/market_pag.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through placement
 (`make ci-flow`, with the floorplan and scan checks of
 `scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-database. `tb/run.sh w4` runs the testbench at W = 4.
+database. CI places in `build/ci` with `PLACE_PASSES=quick`, which leaves
+out global placement's timing- and routability-driven passes, so its
+placement is legal and fully checked but its slack is not the flow's.
+`tb/run.sh w4` runs the testbench at W = 4.
 
 `make signoff` rebuilds every stage from a clean checkout (synthesis,
 floorplan, power grid, placement, setup repair, clock tree, global route,
