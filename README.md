@@ -120,8 +120,6 @@ Open:
   It is listed in `signoff/pending`. At FF it reads 23.1 ps.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-- CI takes about an hour, against the 20 minutes that the requirements aim
-  at, most of it in placement.
 
 Closed at the head since run 13, in preview figures only: the first ECO
 round now takes the routed wires off before its repairs, so its hold repair
@@ -129,6 +127,11 @@ judges every net on the same estimate. On preview 14c it read setup +31.0 ps
 and hold +10.0 ps before its reroute and +23.1 ps and +2.2 ps after it (run
 13: -53.9 ps of setup after the reroute). The clock insertion, the
 port-register spread and the setup and hold margins are met in preview 14d.
+
+CI took about an hour before commit f05942b, 44 minutes of it in placement.
+It now places quickly in a folder of its own and runs the function checks
+beside the flow: a clean clone of commit 51ca824's tree passed `.ci/run` in
+826 s, within the 20 minutes that the requirements aim at.
 
 ## Tools
 
