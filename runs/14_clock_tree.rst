@@ -284,3 +284,38 @@ front of an ``ICGx8DC`` adds about 26 ps at SS, not 18). These three are
 estimated to give 26 to 29 ps. One H-tree level fewer would take about 4 ps
 more off the pairs that part at the root. None of this has been tried at
 the clock tree stage.
+
+Run 15
+------
+
+Run 15 was one ``make signoff`` in a clean clone of ba075d0, untouched
+while it ran, started before the record problem of preview 14d was known.
+Its flow reached GDS in 4 h 35 min. Its stage logs from synthesis to the
+final stage read the same figures as preview 14d's, line for line,
+including the second ECO round's first routing attempt that stopped on
+the same pin. Its synthesis and power grid databases are byte-equal to
+run 13's, and its clock tree database to preview 14d's. Its global route and later
+databases differ in bytes from preview 14d's, for a cause that was not
+examined. The final stage reads:
+
+.. code-block:: text
+
+   Timing: final: setup WNS 25.3 ps, TNS 0.0 ps at slow; hold WNS 9.9 ps at fast
+   Timing: final: 1132 hold buffers, 446 on functional paths, 686 on scan paths
+
+Its own checks read as preview 14d's: scan shift, reset outputs, SLVT share
+(3.1%), utilization, outline and spares pass, and the clock check fails
+only on the path skew at SS:
+
+.. code-block:: text
+
+   Clock: slow insertion max 273.4 ps, limit 300 ps: pass
+   Clock: slow port register skew 28.5 ps, limit 30 ps: pass
+   Clock: fast insertion max 192.9 ps, limit 300 ps: pass
+   Clock: fast port register skew 23.6 ps, limit 30 ps: pass
+   Clock: slow worst-path skew 35.9 ps (path 19), 15 of 20 paths over, limit 25 ps: FAIL
+   Clock: fast worst-path skew 23.1 ps (path 5), 0 of 20 paths over, limit 25 ps: pass
+
+The run was stopped before its sign-off run ended, at the session's end.
+Its clone holds run 13's record, so that run would have failed the record
+check as preview 14d's did. It is not a release run.

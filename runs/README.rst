@@ -158,3 +158,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
      - ``14_clock_tree.rst``
+   * - 15
+     - ba075d0, clean clone, one ``make signoff``
+     - GDS and the own checks; stopped before its sign-off run, which would have failed the record check (the clone holds run 13's record)
+     - +25.3
+     - 0.0
+     - +9.9 (flow, final stage)
+     - 0
+     - 0
+     - stage logs line for line as preview 14d's
+     - ``14_clock_tree.rst``, section Run 15

@@ -60,8 +60,9 @@ against run 13, printed by `scripts/release_table.py`:
 These are preview figures from a folder that was not a clean clone, so they
 sign nothing off. Every own check passes on preview 14d except the clock
 tree's skew on the twenty worst paths at SS. Run 15, a clean clone of
-ba075d0 (the same flow), was stopped by the end of the session before its
-sign-off run; its clock tree database is byte-equal to preview 14d's.
+ba075d0 (the same flow), reached GDS and the own checks with stage logs
+that read as preview 14d's line for line. It was stopped before its
+sign-off run, which its clone's old record would have failed.
 
 In run 13, `make checks` fails on one own check, the clock tree's. It
 stays listed in `signoff/pending` with preview 14d's figures until a release
@@ -130,8 +131,10 @@ port-register spread and the setup and hold margins are met in preview 14d.
 
 CI took about an hour before commit f05942b, 44 minutes of it in placement.
 It now places quickly in a folder of its own and runs the function checks
-beside the flow: a clean clone of commit 51ca824's tree passed `.ci/run` in
-826 s, within the 20 minutes that the requirements aim at.
+beside the flow: a clean clone of commit d332d49 passed `.ci/run` in 758 s,
+within the 20 minutes that the requirements aim at. The release
+flow's placement is unchanged: a full placement with the new script on run
+15's power grid database came out byte-equal to run 13's placement.
 
 ## Tools
 
