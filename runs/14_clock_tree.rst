@@ -316,6 +316,17 @@ only on the path skew at SS:
    Clock: slow worst-path skew 35.9 ps (path 19), 15 of 20 paths over, limit 25 ps: FAIL
    Clock: fast worst-path skew 23.1 ps (path 5), 0 of 20 paths over, limit 25 ps: pass
 
-The run was stopped before its sign-off run ended, at the session's end.
-Its clone holds run 13's record, so that run would have failed the record
-check as preview 14d's did. It is not a release run.
+Its sign-off run then failed only the record check, against run 13's
+record in its clone, as preview 14d's had:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 13396, recorded as 13844 (within 277)
+   SIGNOFF FAIL market_pag (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every one of the 90 figures in its ``report.json`` equals preview 14d's,
+except the RTL simulation time. The lock check had nothing to compare,
+because the clone did not stand beside the locked limits. Run 15 is not a
+release run, but it shows that a clean clone of this flow rebuilds preview
+14d's figures, which the record now holds.

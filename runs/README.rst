@@ -160,11 +160,11 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - ``14_clock_tree.rst``
    * - 15
      - ba075d0, clean clone, one ``make signoff``
-     - GDS and the own checks; stopped before its sign-off run, which would have failed the record check (the clone holds run 13's record)
+     - whole sign-off run: SIGNOFF FAIL on the record check only (the clone holds run 13's record); every sign-off figure equal to preview 14d's; own clock check fails on path skew at SS (35.9 ps)
      - +25.3
      - 0.0
-     - +9.9 (flow, final stage)
+     - +8.4
      - 0
      - 0
-     - stage logs line for line as preview 14d's
+     - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
      - ``14_clock_tree.rst``, section Run 15

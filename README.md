@@ -60,9 +60,10 @@ against run 13, printed by `scripts/release_table.py`:
 These are preview figures from a folder that was not a clean clone, so they
 sign nothing off. Every own check passes on preview 14d except the clock
 tree's skew on the twenty worst paths at SS. Run 15, a clean clone of
-ba075d0 (the same flow), reached GDS and the own checks with stage logs
-that read as preview 14d's line for line. It was stopped before its
-sign-off run, which its clone's old record would have failed.
+ba075d0 (the same flow), read preview 14d's figures again: its stage logs
+match line for line, and every sign-off figure is equal. Its sign-off run
+failed only the record check, against run 13's record in its clone, so it
+is not a release run either.
 
 In run 13, `make checks` fails on one own check, the clock tree's. It
 stays listed in `signoff/pending` with preview 14d's figures until a release
