@@ -154,8 +154,7 @@ was byte-equal to the saved database, so global route and later stages were
 kept. Both then ran the second ECO round side by side on the same input
 for about 45 minutes, until the one that had started the round later was
 stopped. The clock tree database of preview 14d is byte-equal to that of
-run 15, a clean clone of ba075d0 that was still running at the time of
-writing.
+run 15, a clean clone of ba075d0 (section Run 15 below).
 
 The second round mended 61 hold endpoints with a delay cell and swapped 5
 cells to another threshold flavour. Its first routing attempt stopped on a
