@@ -155,27 +155,28 @@ if {$view eq "liberty"} {
   source [file join [file dirname [info script]] liberty.tcl]
   read_spef -corner $corner $build/6_final.spef
 
-  # Read the functional constraints with clk left undriven
-  # The SDC drives clk through a buffer of the kit, whose delay belongs to
-  # the integrator's clock tree, so set_driving_cell is filtered to skip it.
+  # Read the functional constraints with every input left undriven
+  # The SDC drives clk and the data inputs through buffers of the kit, whose
+  # delay belongs to the integrator's tree and drivers. The timing model
+  # counts a driving cell into every arc of its port, which is scalar with
+  # no input slew to index. With the SDC's buffers, a data input's hold
+  # requirement in the fast view of preview 14d came out up to 6.7 ps lower
+  # (median 2.7 ps) than with none, a delay that the integrator's own driver
+  # adds again, so a hold miss at the top could hide. set_driving_cell is
+  # therefore skipped for every port while the constraints are read.
   rename set_driving_cell set_driving_cell_of_sdc
+  set ::undriven_ports 0
   proc set_driving_cell {args} {
-    set ports {}
-    foreach port [lindex $args end] {
-      if {[get_full_name $port] eq "clk"} {
-        puts "View: clk left without a driving cell"
-      } else {
-        lappend ports $port
-      }
-    }
-    if {[llength $ports] > 0} {
-      set_driving_cell_of_sdc {*}[lreplace $args end end $ports]
-    }
+    incr ::undriven_ports [llength [lindex $args end]]
   }
   set ::clock_tree_built 1
   read_constraints constraints/func.sdc
   rename set_driving_cell ""
   rename set_driving_cell_of_sdc set_driving_cell
+  if {$::undriven_ports == 0} {
+    error "the functional constraints set no driving cell, so none was skipped"
+  }
+  puts "View: $::undriven_ports ports left without a driving cell"
 
   set liberty $views/${design}_$corner.lib
   write_timing_model -scene $corner -library_name ${design}_$corner $liberty
