@@ -6,8 +6,8 @@ in it and who read only the requirements and the plan. A second reading of
 the plan added cases C1 to C4. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the testbench run
 or flow run that covers it, and its state. Testbench runs are named by
-their ``+test`` argument. "Pass, run 13" means that the run passed in run
-13's whole sign-off run, whose bench check runs every testbench run at
+their ``+test`` argument. "Pass, run 16" means that the run passed in run
+16's whole sign-off run, whose bench check runs every testbench run at
 W = 8.
 
 Findings of the first review
@@ -31,7 +31,7 @@ Findings of the first review
      - One cycle in eight is reserved for a fill write and a reducer read,
        and the merger holds its loop in it. Fill and reducer buffer two rows.
      - ``workload`` (``FIGURE points_per_cycle``), ``distinct``
-     - pass, run 13
+     - pass, run 16
    * - R2
      - Back-to-back 32-point columns: the next header reaches the
        interpolator about 10 cycles too late for each column.
@@ -39,7 +39,7 @@ Findings of the first review
      - A 32-record point queue; headers go to the interpolator as they
        arrive, with two poses in flight.
      - ``columns`` (16-point columns back to back at 1.0), ``workload``
-     - pass, run 13
+     - pass, run 16
    * - R3
      - A pose-table write in the beat after a header changes that header's
        pose, and a read and a write can meet on one word.
@@ -48,7 +48,7 @@ Findings of the first review
        four words. The wrapper asserts that no word is read and written in
        one cycle.
      - ``pose_write`` (writes 0 to 20 beats behind the header)
-     - pass, run 13
+     - pass, run 16
    * - R4
      - With reset through three register stages, the ports go on accepting
        and sending for up to four beats after ``rst_n`` falls.
@@ -57,7 +57,7 @@ Findings of the first review
        first reset edge; the ports leave reset last. Data in flight is
        discarded and a cut packet ends without ``vx_tlast``.
      - ``reset``
-     - pass, run 13
+     - pass, run 16
    * - R5
      - At W = 4, lane i queued only bank i, so banks 4 to 7 fed no queue.
      - serious for W = 4
@@ -71,14 +71,14 @@ Findings of the first review
      - A two-entry register slice whose load enables take ``vx_tready``
        from the pin.
      - ``backpressure``
-     - pass, run 13
+     - pass, run 16
    * - R7
      - With fixed region roles, the last tile of a frame waits for the next
        fill to close and never leaves.
      - serious
      - Each tile moves on its own; closing an empty tile does nothing.
      - ``tiles``
-     - pass, run 13
+     - pass, run 16
    * - R8
      - Clock insertion counted against the port budgets gives up to -64 ps.
      - not a fault
@@ -87,7 +87,7 @@ Findings of the first review
      - sign-off port budgets and skew at port registers (run 07: pass,
        33.8 ps); ``make check-clock-tree`` (run 07: open, a spread of
        50.2 ps among port registers against 30)
-     - sign-off rule: pass, run 13 (35.9 ps at SS, limit 50); own spread: open, run 13 (58.7 ps against 30)
+     - sign-off rule: pass, run 16 (13.4 ps at SS, limit 50); own spread: pass, run 16 (28.5 ps against 30)
    * - R9
      - Pass-through stage 1 drives about 140 um of M7, past the slew limit
        of a small flip-flop.
@@ -95,20 +95,20 @@ Findings of the first review
      - Stage 1 is sized or buffered.
      - sign-off electrical check (run 07: open, 0.49 ns at
        ``u_passthru/north_stage[256]/D`` against 0.32 ns)
-     - pass, run 13 (both stages fixed in their rows; worst signal slew 0.268 ns at SS)
+     - pass, run 16 (both stages fixed in their rows; worst signal slew 0.266 ns at SS)
    * - R9
      - The shift must stay with its tile, or the reducer compares the wrong
        key bits after an edge change.
      - minor
      - Each region keeps its tile's shift.
      - ``config``
-     - pass, run 13
+     - pass, run 16
    * - R9
      - Writes outside a register's range were undefined.
      - minor
      - They change nothing and set an error flag.
      - ``config``
-     - pass, run 13
+     - pass, run 16
 
 Cases of the second reading
 ---------------------------
@@ -131,7 +131,7 @@ Cases of the second reading
      - After reset the block accepts and discards point beats until the
        first header.
      - ``reset`` (mid-column reset that resumes the same column)
-     - pass, run 13
+     - pass, run 16
    * - C2
      - With the output stalled, a fill takes the last free region while a
        closed tile waits to sort; three regions end up holding closed
@@ -140,7 +140,7 @@ Cases of the second reading
      - A closed tile waiting to sort has priority for a free region, and
        the fill never takes the last free region while one waits.
      - ``stall``
-     - pass, run 13
+     - pass, run 16
    * - C3
      - At W = 4, six passes leave about 9 cycles for six drains, so the
        plan's 0.57 points per cycle is missed once drains are counted.
@@ -157,4 +157,4 @@ Cases of the second reading
      - The flag closes the tile before the header's points, and a header
        with the flag and no points is the end-of-frame flush.
      - ``tiles``
-     - pass, run 13
+     - pass, run 16

@@ -155,7 +155,10 @@ your capturing register must tolerate.
 
 Every input except ``clk`` is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and every output as loaded with 10 fF. Each port connects to a buffer
-beside its pin.
+beside its pin. The block's Liberty views are written with no driving cell
+on any input, ``clk`` included, so their setup and hold arcs hold only the
+block's own delays from the pin: your timing adds the delay of your
+driver.
 
 The block's own timing covers the offset of each port register from the
 mean clock arrival, and you need not allow for it. The block has 958 port
@@ -163,7 +166,7 @@ registers, all of them flip-flops: 576 in the pass-through, 250 at the
 point stream input, 130 at the voxel stream output and 2 in the reset
 logic. Sign-off requires every port register to be clocked within 50 ps of
 the mean at every corner, and the clock table below gives the farthest
-offsets of run 13 (commit 7359824).
+offsets of run 16 (commit d456035).
 
 Clock
 -----
@@ -183,27 +186,27 @@ edge from which the port budgets count.
      - latest arrival at a register
      - farthest port register from the mean
    * - SS
-     - 361.2 ps
-     - 443.4 ps
-     - 35.9 ps
+     - 234.0 ps
+     - 273.4 ps
+     - 13.4 ps
    * - TT
-     - 267.8 ps
+     - 188.0 ps
      - not measured
-     - 26.3 ps
+     - 11.3 ps
    * - FF
-     - 215.3 ps
-     - 262.2 ps
-     - 27.0 ps
+     - 164.8 ps
+     - 192.9 ps
+     - 11.1 ps
 
-The figures are from the routed layout of run 13 (commit 7359824),
+The figures are from the routed layout of run 16 (commit d456035),
 measured from the ``clk`` pin. The means and the port register offsets are
 sign-off's. The latest arrivals come from the flow's own clock check, which
 runs at SS and FF only, and at both corners belong to a merge-queue
-flip-flop of the network (``u_network/u_merger/g_lane[2].u_queue_a.rest[95]``).
+flip-flop of the network (``u_network/u_merger/g_lane[4].u_queue_b.head[60]``).
 The farthest port registers are a stream-in skid buffer register
-(``u_stream_in/u_skid_buffer.main_data[51]``), early at SS and TT, and a
-second-stage pass-through flip-flop (``u_passthru/south_stage_inverted[172]``),
-late at FF.
+(``u_stream_in/u_skid_buffer.main_data[103]``), early at SS, and a
+second-stage pass-through flip-flop (``u_passthru/south_stage_inverted[130]``),
+late at TT and FF.
 
 The block is timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``. Drive
 the pin from a buffer at least that strong, placed close to the pin, so
@@ -311,17 +314,17 @@ M9          vertical, the pins      1.6         10.8
 Static IR drop is computed with the supplies ideal at the M9 straps, with
 the activity of the sustained workload, 2.5 mW in each tile bank and 1.0 mW
 in the pose table. The limit is 2% on each rail. The figures below are from
-run 13 (commit 7359824).
+run 16 (commit d456035).
 
-======  ===============  ==========================================  =====
-rail    largest drop     at                                          limit
-======  ===============  ==========================================  =====
-VDD     1.30% (9.07 mV)  a clock buffer beside tile bank 6, at       2%
-                         (158.76, 112.05) um
-VSS     1.01% (7.07 mV)  the pose table, at (6.34, 143.04) um        2%
-======  ===============  ==========================================  =====
+======  ================  ==========================================  =====
+rail    largest drop      at                                          limit
+======  ================  ==========================================  =====
+VDD     1.55% (10.83 mV)  a clock leaf buffer beside tile bank 6, at  2%
+                          (158.71, 95.31) um
+VSS     1.01% (7.08 mV)   the pose table, at (6.34, 143.04) um        2%
+======  ================  ==========================================  =====
 
-The drop is largest at and beside the SRAMs. In run 13 the largest drop on
+The drop is largest at and beside the SRAMs. In run 16 the largest drop on
 ``VDD`` lies beside tile bank 6 in the east bank column, and on ``VSS`` at
 the pose table. In run 10 every supply pin whose drop was at least half of
 its rail's largest lay within 10 um of an SRAM; that spread was not
@@ -345,8 +348,8 @@ The port budgets do not rest on them, since no port path reaches an SRAM.
 The SRAM cells in the block's GDS are empty, and sign-off's DRC and LVS
 took each SRAM as the pins of its LEF. The kit has no LVS deck, so
 sign-off traced the block's metal and vias to the cells' pins and
-extracted no device. In run 13 (commit 7359824) its DRC deck ran on 64 of
-the die's 320 windows, and all 65,979 markers that it found lie in 18
+extracted no device. In run 16 (commit d456035) its DRC deck ran on 64
+of the die's 320 windows, and all 66,454 markers that it found lie in 18
 rules that the kit's stock blocks also break.
 
 Routing over the block
@@ -365,23 +368,25 @@ it, and wires of yours over it add coupling that its timing did not see.
 Open items
 ----------
 
-* The block is signed off by run 13 (commit 7359824), with small margins:
-  setup +5.8 ps at SS and hold +2.6 ps at FF, both in functional mode.
+* The block is signed off by run 16 (commit d456035), with small
+  margins: setup +25.3 ps at SS and hold +8.4 ps at FF, both in functional
+  mode.
   The block has not been timed flat inside a top. Time the top with the
   block's netlist and SPEF as well as with its Liberty views, since margins
   this small leave little for coupling and slews that the block alone did
   not see.
-* The insertion delay is larger than planned. The flow's own clock check
-  aims at about 300 ps of insertion and 30 ps of spread between the port
-  registers. In run 13 the latest arrival in the clock table is over the
-  insertion aim at SS and within it at FF. The port registers spread over
-  58.7 ps at SS and 52.2 ps at FF, from the stream-in skid buffer's
-  registers to second-stage pass-through flip-flops along the south edge.
-  Sign-off's own rule, every port register within 50 ps of the mean, is
-  met at every corner. Balance your tree against the means in the clock
-  table, not against these aims.
+* The clock skew on the network's worst paths is larger than planned. The
+  flow's own clock check aims at about 300 ps of insertion, 30 ps of spread
+  between the port registers and 25 ps of skew on the twenty worst setup
+  paths. In run 16 the insertion and the spread are within their aims, with
+  the port registers spread over 28.5 ps at SS and 23.6 ps at FF, from the
+  stream-in skid buffer's registers to second-stage pass-through
+  flip-flops. The skew on the twenty worst paths is 35.9 ps at SS, where 15
+  of them are over 25 ps, and 23.1 ps at FF. Sign-off's own rule, every
+  port register within 50 ps of the mean, is met at every corner. Balance
+  your tree against the means in the clock table, not against these aims.
 * The specification's rate at ``W = 4``, 0.571 points per cycle, is not a
-  target of this macro, which is built at ``W = 8``. In run 13 its
+  target of this macro, which is built at ``W = 8``. In run 16 its
   sustained testbench run accepted one point per cycle. The testbench's
   ``W = 4`` build, which is a different build from this macro, passes
   every testbench run for function but measures 0.52 points per cycle.

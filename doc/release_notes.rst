@@ -1,20 +1,29 @@
 Release notes
 =============
 
-Market-PAG 1.1, in preparation
-------------------------------
+Market-PAG 1.1
+--------------
 
-Release 1.1 is a base-layer re-spin of 1.0 with the RTL and the outline
-unchanged. It has not been built by a release run yet, so nothing in it is
-signed off, and 1.0 below remains the signed-off release. The flow at the
-head of the repository differs from 1.0 in three ways:
+Release 1.1 is the ``market_pag`` hard macro at the commit that adds run 16's record, a
+base-layer re-spin of 1.0 with the RTL and the outline (190.134 x
+159.300 um) unchanged. Its layout was built by run 16, one ``make signoff``
+in a clean clone of commit d456035, untouched while it ran. ``make views``,
+``make check-views`` and ``make network-report`` then ran on its final
+database, and the views' own check passed. That commit adds to
+d456035 the records, documents and layout picture of that run, and one
+change to ``flow/views.tcl`` (commit f3dc4f8), which only ``make views``
+reads: the Liberty views now leave every input without a driving cell, not
+only ``clk``. Every other flow script, constraint, RTL file, locked limit
+and ``runs/signoff.csv`` is the same, so a clean checkout of
+that commit builds run 16's stages from the same inputs. The repository
+carries no tags.
+
+What changed from 1.0:
 
 * The clock tree is rebuilt on leaf drivers (the specification's Clock tree
-  section). Every register is seven levels from the pin, a clock gate drives
-  its registers directly, and early leaves are delayed to the median. At the
-  clock tree stage of preview 14c, on estimated wires, the latest insertion
-  is 280.4 ps at SS against run 13's 397.9 ps at the same stage, and the
-  tree has 1,548 cells against 3,683.
+  section). Every register is seven to nine levels from the pin (run 13:
+  nine to eleven), a clock gate drives its registers directly, and early
+  leaves are delayed to the median.
 * 110 groups of eight RVT spare cells stand on a 15.5 um grid for
   metal-only changes (the specification's Spare cells section), held by
   ``make check-spares``.
@@ -22,35 +31,96 @@ head of the repository differs from 1.0 in three ways:
   takes the routed wires off before its repairs and delays every leaf more
   than 12 ps early on the routed arrivals.
 
-Preview 14d ran this flow from the clock tree stage to the whole sign-off
-run on run 13's placement, in a folder that was not a clean clone. Its
-figures against run 13, printed by ``scripts/release_table.py``:
+Run 16 against run 13, printed by ``scripts/release_table.py``:
 
-====================================  ===============  ==========  ===  ===========  ===
-Figure                                Aim              run 13      met  preview 14d  met
-====================================  ===============  ==========  ===  ===========  ===
-Latest insertion, SS                  at most 300 ps   443.4 ps    no   273.4 ps     yes
-Latest insertion, FF                  at most 300 ps   262.2 ps    yes  192.9 ps     yes
-Port-register spread, SS              at most 30 ps    58.7 ps     no   28.5 ps      yes
-Port-register spread, FF              at most 30 ps    52.2 ps     no   23.6 ps      yes
-Worst skew on the 20 worst paths, SS  at most 25 ps    74.9 ps     no   35.9 ps      no
-Worst skew on the 20 worst paths, FF  at most 25 ps    50.2 ps     no   23.1 ps      yes
-Setup slack, functional, SS           at least +20 ps  +5.8 ps     no   +25.3 ps     yes
-Setup slack, shift, SS                at least +20 ps  +7561.8 ps  yes  +7568.4 ps   yes
-Hold slack, functional, FF            at least +6 ps   +2.6 ps     no   +8.4 ps      yes
-Hold slack, shift, FF                 at least +6 ps   +2.6 ps     no   +8.4 ps      yes
-Clock power                           -                17.4 mW     -    15.3 mW      -
-Total power                           -                115.6 mW    -    113.7 mW     -
-Placed cells                          -                83,315      -    81,464       -
-Spare cells                           -                0           -    880          -
-Hold buffers                          -                1,566       -    1,132        -
-Clock tree cells                      -                3,683       -    1,609        -
-====================================  ===============  ==========  ===  ===========  ===
+====================================  ===============  ==========  ===  ==========  ===
+Figure                                Aim              run 13      met  run 16      met
+====================================  ===============  ==========  ===  ==========  ===
+Latest insertion, SS                  at most 300 ps   443.4 ps    no   273.4 ps    yes
+Latest insertion, FF                  at most 300 ps   262.2 ps    yes  192.9 ps    yes
+Port-register spread, SS              at most 30 ps    58.7 ps     no   28.5 ps     yes
+Port-register spread, FF              at most 30 ps    52.2 ps     no   23.6 ps     yes
+Worst skew on the 20 worst paths, SS  at most 25 ps    74.9 ps     no   35.9 ps     no
+Worst skew on the 20 worst paths, FF  at most 25 ps    50.2 ps     no   23.1 ps     yes
+Setup slack, functional, SS           at least +20 ps  +5.8 ps     no   +25.3 ps    yes
+Setup slack, shift, SS                at least +20 ps  +7561.8 ps  yes  +7568.4 ps  yes
+Hold slack, functional, FF            at least +6 ps   +2.6 ps     no   +8.4 ps     yes
+Hold slack, shift, FF                 at least +6 ps   +2.6 ps     no   +8.4 ps     yes
+Clock power                           -                17.4 mW     -    15.3 mW     -
+Total power                           -                115.6 mW    -    113.7 mW    -
+Placed cells                          -                83,315      -    81,464      -
+Spare cells                           -                0           -    880         -
+Hold buffers                          -                1,566       -    1,132       -
+Clock tree cells                      -                3,683       -    1,609       -
+====================================  ===============  ==========  ===  ==========  ===
 
-Its sign-off failed only the record check, on the cell area, which the new
-tree moved by 3.2% from run 13's record. ``runs/signoff.csv`` now holds
-preview 14d's figures. The figures of release 1.1 will come from one
-``make signoff`` in a clean clone at one commit.
+The views are written into the build folder (``build/flow/views``) and are
+not committed, as for 1.0. The Liberty views are written one corner to a
+session, with no driving cell on any input: a data input's setup and hold
+arcs hold only the block's own delays, and the integrator's timing adds
+its own driver. Their clock insertion is 250.1 ps at SS,
+203.0 ps at TT and 179.1 ps at FF (1.0: 392.0, 293.8 and
+238.2 ps).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Run 16's whole ``signoff run`` ends in SIGNOFF PASS, with 29 checks passed
+and five with nothing to judge (frozen, antenna, rebuilt, levels, faults).
+Among them:
+
+=========================  ==================================================
+check                      run 16
+=========================  ==================================================
+setup, functional mode     +25.3 ps at SS, +182.6 ps at TT, +234.6 ps at FF
+hold, functional mode      +30.7 ps at SS, +18.3 ps at TT, +8.4 ps at FF
+scan shift mode            setup and hold met at every corner
+port skew                  13.4 ps at SS, 11.3 ps at TT, 11.1 ps at FF
+                           (limit 50)
+clock slew at TT           48.5 ps (limit 60)
+IR drop                    1.55% on VDD, 1.01% on VSS (limit 2%)
+power on the workload      113.7 mW, 70.7 mW of it the SRAMs' estimate
+placed cells               81,464 (ceiling 100,000), 880 of them spares
+outline                    190.134 x 159.300 um, 30,288 um2
+testbench, mutants         15 of 15 bench items, 29 of 30 mutants caught
+coverage                   100% of lines and branches
+equivalence                final netlist equal to synthesis and to the RTL
+routing, DRC, LVS          no open, short or rule marker; DRC only in the
+                           stock classes
+record                     every figure within the record's bounds
+=========================  ==================================================
+
+The project's own checks pass for scan shift through all 16 chains, the
+four-state reset, the SLVT share (3.1%), utilization (55.61% routed), the
+outline and the spare cells (110 complete groups, nearest neighbour at most
+15.66 um). The own clock check passes its insertion and spread figures and
+fails one: the skew on the twenty worst setup paths at SS.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Skew on the twenty worst setup paths at SS is 35.9 ps against 25 ps, 15
+  of the 20 over (23.1 ps at FF, none over). On pairs whose clocks part
+  near the root, the 5% derate and the clock pins' Liberty capacitance
+  ranges on the unshared tree give about 30 ps with no nominal skew; trials
+  at the clock tree stage got no lower than 31.8 ps on estimated wires.
+  The row stays in ``signoff/pending``.
+* At ``W = 4`` the sustained rate is 0.5152 points per cycle, under the
+  0.571 that the requirements give for that width (case C3 of the design
+  review). The release is built at ``W = 8``, where the rate is met.
+* The SRAMs have typical-only timing views and no layout, so paths through
+  them, their power and the IR drop are estimates.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` and then ``make views`` in a clean checkout of the
+release commit, with the tools that the README lists. The scripts pin four
+threads, and eight for detailed routing and the ECO rounds. Run 16's
+synthesis, power grid, repair-stage and clock tree databases were
+byte-equal to run 15's, its placement to run 13's, and its final DEF and
+netlist to run 15's and preview 14d's, so a rebuild on this machine is
+expected to give the same layout.
 
 Market-PAG 1.0
 --------------

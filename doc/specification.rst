@@ -616,10 +616,10 @@ share of standard cells      0.8% to 1.2%           about 1%, taps, fill and mac
 ===========================  =====================  ==============================================
 
 Distances are taken between group centres, the mean of the cells' centres,
-and the row sites are sampled every micron. On the repaired database of
-run 13 the spares moved at most 1.19 um in legalization, the farthest
-nearest neighbour was 15.63 um away, and the farthest row site lay 15.12 um
-from a group, just east of the pose table's keep-out.
+and the row sites are sampled every micron. In run 16 the spares moved at
+most 1.19 um in legalization. On its final database the farthest nearest
+neighbour was 15.66 um away, and the farthest row site lay 15.13 um from a
+group, just east of the pose table's keep-out.
 
 RTL freeze
 ----------
@@ -642,21 +642,22 @@ Size
 
 The plan's estimate of about 50,000 placed cells was low. Synthesis gives
 76,232 cells, 16,699 of them flip-flops and 161 clock gates, and the
-routed design of run 13 (commit 7359824) holds 83,315, under the ceiling of
-100,000:
+routed design of run 16 (commit d456035) holds 81,464, under the
+ceiling of 100,000:
 
 ==============================  =========
-placed cells                    run 13
+placed cells                    run 16
 ==============================  =========
-logic                           57,419
+logic                           57,138
 scan flip-flops                 16,699
 scan gates and buffers          49
-clock tree (640 clock gates)    3,683
-hold buffers                    1,566
-repair and port buffers         3,899
-total                           83,315
+clock tree (1,045 clock gates)  1,609
+hold buffers                    1,132
+repair and port buffers         3,957
+spare cells                     880
+total                           81,464
 ==============================  =========
 
-The clock tree count includes the 41 cells that the first ECO round puts
-in front of clock leaves whose port registers are clocked early. Taps,
-fill and the nine macros are not counted.
+The clock tree count includes the 61 buffers that the first ECO round puts
+in front of leaf drivers whose registers are clocked more than 12 ps
+before the mean. Taps, fill and the nine macros are not counted.

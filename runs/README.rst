@@ -168,3 +168,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
      - ``14_clock_tree.rst``, section Run 15
+   * - 16
+     - d456035, clean clone, one ``make signoff``
+     - whole sign-off run: SIGNOFF PASS; the release run of 1.1; own clock check fails on path skew at SS (35.9 ps)
+     - +25.3
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
+     - ``16_release.rst``

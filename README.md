@@ -9,36 +9,35 @@ It is one flat hard macro, `market_pag`, in ASAP7 at 1.0 GHz, with nine SRAM
 macros (one 64x64 pose table and eight 128x64 tile banks). A 288-bit
 camera-to-NPU bus crosses it through exactly two flip-flop stages.
 
-![Standard cells of run 13's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
+![Standard cells of run 16's routed database coloured by top-level unit, with the nine SRAM macros outlined and named and the pass-through rows along the north and south edges](doc/layout_units.png)
 
-Routed layout of run 13, drawn by `scripts/unit_picture.tcl` and
-`scripts/unit_picture.py` (`make picture`) from the final database:
+Routed layout of run 16 (commit d456035), drawn by
+`scripts/unit_picture.tcl` and `scripts/unit_picture.py` (`make picture`)
+from the final database:
 standard cells coloured by top-level unit, the flow's own cells in greys,
 the SRAM macros outlined. The pass-through flip-flops form the rows along
 the north and south edges.
 
 ## Status
 
-Release 1.0 is signed off. Run 13 rebuilt every stage with one `make
-signoff` in a clean clone of commit 7359824, untouched while it ran, and
-its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed (frozen,
-antenna, rebuilt, levels and faults have nothing to judge). The release is
-commit 1964c09, which records that run (`doc/release_notes.rst`); the
-repository carries no tags. The table below gives run 13's figures
-(commit 7359824), and its record is `runs/13_release.rst`.
+Release 1.1 is signed off. Run 16 rebuilt every stage with one `make
+signoff` in a clean clone of commit d456035, untouched while it ran, and
+its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed
+(frozen, antenna, rebuilt, levels and faults have nothing to judge).
+The release is the commit that adds run 16's record
+(`doc/release_notes.rst`); the repository carries no tags. The figures
+below are run 16's (commit d456035), and its record is
+`runs/16_release.rst`. Release 1.0 (commit 1964c09, run 13) is the one
+before.
 
-The head of the repository is release 1.1 in preparation and is not
-signed off. Its flow builds a new clock tree on leaf drivers and lays 110
-groups of spare cells (the specification's Clock tree and Spare cells
-sections). No release run has finished on it yet. Preview 14d ran its
-stages from the clock tree on, on run 13's placement, through both ECO
-rounds, `make checks` and the whole `signoff run` (`runs/14_clock_tree.rst`).
-Its sign-off failed only `record`, because `runs/signoff.csv` still held run
-13's cell area, 3.2% above the new one. The record now holds preview 14d's
-figures (`signoff run --record` on its database). Preview 14d's figures
-against run 13, printed by `scripts/release_table.py`:
+Release 1.1 is a base-layer re-spin of 1.0 with the RTL and the outline
+unchanged: a clock tree rebuilt on leaf drivers, 110 groups of spare cells
+for metal-only changes, and a first ECO round that takes the routed wires
+off before its repairs (the specification's Clock tree and Spare cells
+sections). Run 16's figures against run 13, printed by
+`scripts/release_table.py`:
 
-| Figure | Aim | run 13 | met | preview 14d | met |
+| Figure | Aim | run 13 | met | run 16 | met |
 |---|---|---|---|---|---|
 | Latest insertion, SS | at most 300 ps | 443.4 ps | no | 273.4 ps | yes |
 | Latest insertion, FF | at most 300 ps | 262.2 ps | yes | 192.9 ps | yes |
@@ -57,41 +56,42 @@ against run 13, printed by `scripts/release_table.py`:
 | Hold buffers | - | 1,566 | - | 1,132 | - |
 | Clock tree cells | - | 3,683 | - | 1,609 | - |
 
-These are preview figures from a folder that was not a clean clone, so they
-sign nothing off. Every own check passes on preview 14d except the clock
-tree's skew on the twenty worst paths at SS. Run 15, a clean clone of
-ba075d0 (the same flow), read preview 14d's figures again: its stage logs
-match line for line, and every sign-off figure is equal. Its sign-off run
-failed only the record check, against run 13's record in its clone, so it
-is not a release run either.
-
-In run 13, `make checks` fails on one own check, the clock tree's. It
-stays listed in `signoff/pending` with preview 14d's figures until a release
-run of the new tree has been judged.
+Every own check passes in run 16 except one figure of the clock tree's:
+the skew on the twenty worst setup paths at SS, 35.9 ps against
+25 ps, 15 of the 20 paths over (run 13: 74.9 ps). It stays listed in
+`signoff/pending` with what limits it: on pairs whose clocks part near the
+root, the 5% derate and the clock pins' Liberty capacitance ranges on the
+unshared tree give about 30 ps at SS with no nominal skew. Five trials of
+leaf gates, balance and clustering at the clock tree stage on run 16's
+repair-stage database got no lower than 31.8 ps on estimated wires,
+against 33.8 ps for the tree as built at that stage (`runs/16_release.rst`,
+Tree-stage trials on the path skew).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +5.8 ps at SS (+137.8 ps at TT, +205.4 ps at FF); hold +2.6 ps at FF (+7.9 ps at SS and TT); shift mode met at every corner | sign-off slack |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.3 ps at SS (+182.6 ps at TT, +234.6 ps at FF); hold +8.4 ps at FF (+18.3 ps at TT, +30.7 ps at SS); shift mode met at every corner | sign-off slack |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
 | testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass from four starts each, the all-ones start among them | sign-off bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is shown harmless by `make formal-compare-bit0`, under two power-up assumptions | sign-off mutants, `formal/compare_bit0` |
 | coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | sign-off coverage |
 | equivalence | final netlist equal to synthesis and RTL | equiv passes in full; rtl passes with 53 of 52,218 compare points resting on 64 random runs of 20,000 cycles | sign-off equiv, rtl |
-| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 83,315 placed: 57,419 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 3,683 clock tree cells (640 clock gates, 41 port leaf cells), 1,566 hold buffers, 3,899 repair and port buffers | sign-off size, placement; `make count-cells` |
-| SLVT share | at most 25% of cells | 0.9% | `make check-slvt`, final stage |
+| cells | about 50,000 placed, 100,000 at most | 76,232 after synthesis; 81,464 placed: 57,138 logic, 16,699 scan flip-flops, 49 scan gates and buffers, 1,609 clock tree cells (1,045 clock gates), 1,132 hold buffers, 3,957 repair and port buffers, 880 spare cells | sign-off size, placement; `make count-cells` |
+| spare cells | groups about 20 um apart, about 1% of cells | 110 complete groups of 8 (880 cells, 1.08%), nearest neighbour at most 15.66 um | `make check-spares` |
+| SLVT share | at most 25% of cells | 3.1% | `make check-slvt`, final stage |
 | outline | 190.134 x 159.300 um, aspect 1:1 to 1.3:1 | 30,288 um2, aspect 1.194 | sign-off goals, `make check-outline` |
-| starting utilization | 46% | 46.0% from synthesis; 57.2% routed | `make check-utilization`, sign-off placement |
-| clock insertion | about 300 ps | 361.2 ps mean at SS; 443.4 ps latest at SS, 262.2 ps at FF | sign-off clocks, `make check-clock-tree`, open |
-| port-register skew | within 30 ps of the mean | sign-off's rule passes: 35.9 ps at SS, 26.3 ps at TT, 27.0 ps at FF (limit 50); own spread 58.7 ps (SS), 52.2 ps (FF) | sign-off clocks; `make check-clock-tree`, open |
-| clock slew | 60 ps at TT | no pin over 60 ps (worst 25.9 ps) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | pass (worst slew 0.268 ns at SS against 0.32); every port buffered | sign-off electrical |
+| starting utilization | 46% | 46.0% from synthesis; 55.6% routed | `make check-utilization`, sign-off placement |
+| clock insertion | about 300 ps | 234.0 ps mean at SS; 273.4 ps latest at SS, 192.9 ps at FF | sign-off clocks, `make check-clock-tree` |
+| port-register skew | within 30 ps of the mean | sign-off's rule passes: 13.4 ps at SS, 11.3 ps at TT, 11.1 ps at FF (limit 50); own spread 28.5 ps (SS), 23.6 ps (FF) | sign-off clocks; `make check-clock-tree` |
+| skew on the twenty worst paths | at most 25 ps (release 1.1 aim) | 35.9 ps at SS, 15 of 20 over; 23.1 ps at FF | `make check-clock-tree`, open |
+| clock slew | 60 ps at TT | no pin over 60 ps (worst 48.5 ps) | sign-off clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's | pass (worst slew 0.266 ns at SS against 0.32); every port buffered | sign-off electrical |
 | pass-through rows | first stage along the north edge, second along the south | every flip-flop in its three rows, within 10 um of its pin, in bit order | `make check-floorplan` |
-| IR drop | at most 2% | 1.30% (9.07 mV) on VDD, 1.01% on VSS | sign-off ir |
+| IR drop | at most 2% | 1.55% (10.83 mV) on VDD, 1.01% on VSS | sign-off ir |
 | routing, DRC, LVS | no marker, no open or short | pass; the router's own reports end with no marker in every routing stage; DRC only in the stock classes | sign-off routing, drc, lvs; `check_route_markers` |
 | scan | full scan, 16 chains | every flip-flop on one of 16 chains of 1,043 or 1,044; shift through all 16 passes | `make check-scan-shift` |
 | reset | no control output unknown after reset | pass | `make check-reset-outputs` |
-| power | reported | 115.6 mW on the workload, 70.7 mW of it the SRAMs' estimate | sign-off power |
+| power | reported | 113.7 mW on the workload, 70.7 mW of it the SRAMs' estimate | sign-off power |
 
 Figures that rest on the SRAMs' typical-only views (paths through them,
 their power and the IR drop) are estimates.
@@ -106,29 +106,24 @@ starting utilization gave at freeze.
 Closed: the specification, interface specification and review table; the
 reference model; the full-size RTL at W = 8 (W = 4 builds and passes the
 testbench); the testbench; constraints for both modes; the flow from
-synthesis through placement, clock tree, global and detailed routing, fill,
-two ECO rounds, extraction and GDS; sign-off of run 13 in both modes;
-router markers; the project's own checks except the clock tree's; CI; the
-network path report (`make network-report`, `doc/network_report.rst`); the
-hand-off views (`make views`, with their own check `make check-views`); the
-integration notes (`doc/integration.rst`); release 1.0.
+synthesis through placement, clock tree, spare cells, global and detailed
+routing, fill, two ECO rounds, extraction and GDS; sign-off of run 16 in
+both modes; router markers; the project's own checks except one figure of
+the clock tree's; CI; the network path report (`make network-report`,
+`doc/network_report.rst`); the hand-off views (`make views`, with their own
+check `make check-views`); the integration notes (`doc/integration.rst`);
+releases 1.0 and 1.1. In release 1.1 the clock insertion, the port-register
+spread and the setup and hold margins are met, and the first ECO round
+takes the routed wires off before its repairs, so its hold repair judges
+every net on the same estimate (run 13 had -53.9 ps of setup after that
+round's reroute; in run 16 it reads +23.1 ps of setup and +2.2 ps of hold after it).
 
 Open:
-- Release 1.1 has no release run yet. Preview 14d meets every clock and
-  margin aim of the release except one, but it was not built from a clean
-  clone at one commit.
-- Skew on the twenty worst setup paths at SS, by the own clock check: 35.9 ps
-  in preview 14d against 25 (74.9 ps in run 13), 15 of the 20 paths over.
-  It is listed in `signoff/pending`. At FF it reads 23.1 ps.
+- Skew on the twenty worst setup paths at SS, by the own clock check:
+  35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
+  over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
 - At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
   requirements give for W = 4; this build is at W = 8, where the rate is met.
-
-Closed at the head since run 13, in preview figures only: the first ECO
-round now takes the routed wires off before its repairs, so its hold repair
-judges every net on the same estimate. On preview 14c it read setup +31.0 ps
-and hold +10.0 ps before its reroute and +23.1 ps and +2.2 ps after it (run
-13: -53.9 ps of setup after the reroute). The clock insertion, the
-port-register spread and the setup and hold margins are met in preview 14d.
 
 CI took about an hour before commit f05942b, 44 minutes of it in placement.
 It now places quickly in a folder of its own and runs the function checks
