@@ -4,18 +4,18 @@ Release notes
 Market-PAG 1.1
 --------------
 
-Release 1.1 is the ``market_pag`` hard macro at the commit that adds run 16's record, a
+Release 1.1 is the ``market_pag`` hard macro at commit 770f5e6, a
 base-layer re-spin of 1.0 with the RTL and the outline (190.134 x
 159.300 um) unchanged. Its layout was built by run 16, one ``make signoff``
 in a clean clone of commit d456035, untouched while it ran. ``make views``,
 ``make check-views`` and ``make network-report`` then ran on its final
-database, and the views' own check passed. That commit adds to
+database, and the views' own check passed. Commit 770f5e6 adds to
 d456035 the records, documents and layout picture of that run, and one
 change to ``flow/views.tcl`` (commit f3dc4f8), which only ``make views``
 reads: the Liberty views now leave every input without a driving cell, not
 only ``clk``. Every other flow script, constraint, RTL file, locked limit
 and ``runs/signoff.csv`` is the same, so a clean checkout of
-that commit builds run 16's stages from the same inputs. The repository
+770f5e6 builds run 16's stages from the same inputs. The repository
 carries no tags.
 
 What changed from 1.0:
@@ -114,8 +114,8 @@ What stays open
 Rebuilding the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``make signoff`` and then ``make views`` in a clean checkout of the
-release commit, with the tools that the README lists. The scripts pin four
+Run ``make signoff`` and then ``make views`` in a clean checkout of commit
+770f5e6, with the tools that the README lists. The scripts pin four
 threads, and eight for detailed routing and the ECO rounds. Run 16's
 synthesis, power grid, repair-stage and clock tree databases were
 byte-equal to run 15's, its placement to run 13's, and its final DEF and

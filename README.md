@@ -24,7 +24,7 @@ Release 1.1 is signed off. Run 16 rebuilt every stage with one `make
 signoff` in a clean clone of commit d456035, untouched while it ran, and
 its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed
 (frozen, antenna, rebuilt, levels and faults have nothing to judge).
-The release is the commit that adds run 16's record
+The release is commit 770f5e6, which adds run 16's record
 (`doc/release_notes.rst`); the repository carries no tags. The figures
 below are run 16's (commit d456035), and its record is
 `runs/16_release.rst`. Release 1.0 (commit 1964c09, run 13) is the one
