@@ -163,7 +163,11 @@ if {$view eq "liberty"} {
   # requirement in the fast view of preview 14d came out up to 6.7 ps lower
   # (median 2.7 ps) than with none, a delay that the integrator's own driver
   # adds again, so a hold miss at the top could hide. set_driving_cell is
-  # therefore skipped for every port while the constraints are read.
+  # therefore skipped for every port while the constraints are read. The
+  # ports then switch with an ideal edge, so the port buffer inside reads
+  # its fastest delay; how much of the 7.3 ps that the setup arcs moved
+  # comes from that edge rather than from the driver's delay was not
+  # separated.
   rename set_driving_cell set_driving_cell_of_sdc
   set ::undriven_ports 0
   proc set_driving_cell {args} {

@@ -165,7 +165,10 @@ matched, so no stage was rebuilt. Commit f3dc4f8 differs from d456035 only
 in ``flow/views.tcl``: the Liberty views leave every input without a
 driving cell, where before only ``clk`` was left undriven. On preview
 14d's database that change raised the fast view's hold requirement at the
-data inputs by up to 6.7 ps (median 2.7 ps).
+data inputs by up to 6.7 ps (median 2.7 ps) and relaxed their setup arcs
+by up to 7.3 ps. Part of the setup change may come from the ideal edge
+that an undriven port switches with, which makes the port buffer inside
+read its fastest delay; that share was not separated.
 
 The views' own check passed: every view agrees with the LEF on its pins
 (893 signal pins, 895 with the supplies), their directions and the
@@ -186,7 +189,9 @@ with a copy of ``flow/cts.tcl`` whose leaf gates, trunk clusters and
 balance step were read from the environment. The own clock check then read
 each tree-stage database, with wires estimated and clock wires on M5, as
 it reads preview 14d's tree-stage database. The scripts of these trials
-were not committed; the settings are in the table.
+were not committed; the settings are in the table. The first attempts of
+the two non-DC trials stopped before writing a database, on a missing
+report folder of the scratch build, and were run again unchanged.
 
 ========================================================  =========  ====  =========  ==========  =====
 trial                                                     worst, SS  over  worst, FF  insertion   tree
