@@ -3,6 +3,7 @@
 set -uo pipefail
 
 out=${1:-build/checks/reset}
+rtl=${2:-rtl}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -11,10 +12,18 @@ fail() {
   exit 1
 }
 
-# Take the RTL from design.json unless the caller names it
-if [ -z "${RTL_FILES:-}" ]; then
-  RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
+# Take design.json's files from the RTL folder
+# A folder on the command line wins over RTL_FILES, which the Makefile exports
+# for release 1.1. A patched copy keeps the file names of rtl/.
+if [ $# -ge 2 ] || [ -z "${RTL_FILES:-}" ]; then
+  [ -d "$rtl" ] || fail "no RTL folder $rtl"
+  RTL_FILES=$(python3 -c '
+import json, os, sys
+print(" ".join(os.path.join(sys.argv[1], os.path.basename(path)) for path in json.load(open("design.json"))["files"]))
+' "$rtl") || fail "cannot read the file list of design.json"
+  source="$rtl"
+else
+  source="the named files"
 fi
 models="sram/fakeregfile_128x64.v sram/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_R.v"
 for tool in yosys iverilog vvp; do
@@ -30,7 +39,7 @@ rm -f "$out"/market_pag_rtl.v "$out"/reset_outputs.vvp "$out"/*.log
 # Icarus cannot parse some of the RTL's SystemVerilog, so the project's
 # front end elaborates it, and proc turns each process into registers and
 # multiplexers without optimizing. Flip-flops keep their unknown start state.
-echo "Reset: elaborating $(echo $RTL_FILES | wc -w) RTL files"
+echo "Reset: elaborating $(echo $RTL_FILES | wc -w) RTL files from $source"
 yosys -q -l "$out/elaborate.log" -p "
   read_slang --top market_pag --ignore-assertions \
     --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeregfile_64x64 \

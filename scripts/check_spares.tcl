@@ -48,6 +48,82 @@ if {[dict size $groups] == 0} {
   exit 1
 }
 
+# Read the change list of a metal-only ECO, if one is given
+# Each line is "cell pin net signal...", where "#" starts a comment and a net
+# "-" leaves the pin open.
+set changes {}
+set change_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
+if {$change_file ne ""} {
+  if {![file exists $change_file]} {
+    puts "Spares: FAIL, no change list $change_file"
+    exit 1
+  }
+  set unparsed 0
+  set number 0
+  set channel [open $change_file]
+  while {[gets $channel line] >= 0} {
+    incr number
+    regsub {#.*} $line {} line
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    lassign $fields cell pin net
+    if {[llength $fields] < 3 || [dict exists $changes $cell $pin]} {
+      incr unparsed
+      puts "Spares: change list line $number not understood or repeated: [string trim $line]"
+      continue
+    }
+    dict set changes $cell $pin $net
+  }
+  close $channel
+  puts "Spares: change list $change_file, [dict size $changes] cells"
+  if {$unparsed > 0} {
+    puts "Spares: FAIL, $unparsed lines of the change list not understood"
+    exit 1
+  }
+}
+
+# Return the name of a pin's net, or "-" for an open pin
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+# Hold every listed pin to its net
+# A spare named in the list is used. Its other pins are held below to the
+# rules of an unused spare.
+set used {}
+set absent 0
+set misconnected 0
+set listed_nets {}
+dict for {cell pins} $changes {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    incr absent
+    puts "Spares: no cell $cell"
+    continue
+  }
+  if {[regexp {^spare_[0-9]+_[a-z0-9]+$} $cell]} {
+    dict set used $cell $pins
+  }
+  dict for {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      incr absent
+      puts "Spares: no pin $pin on $cell"
+      continue
+    }
+    if {[net_name $iterm] ne $net} {
+      incr misconnected
+      puts "Spares: $cell $pin is on [net_name $iterm], listed on $net"
+    }
+    if {$net ne "-"} {
+      dict set listed_nets $net 1
+    }
+  }
+}
+
 # Hold each group to its kinds, tied inputs and open outputs
 set kinds {
   flop {^DFFHQNx[0-9]+_ASAP7_75t_R$}
@@ -58,6 +134,21 @@ set kinds {
   buffer {^BUFx[0-9p]+_ASAP7_75t_R$}
   ao22 {^(AO|OA)[0-9]+x[0-9p]+_ASAP7_75t_R$}
   tie {^TIELOx[0-9p]+_ASAP7_75t_R$}
+}
+
+# A used spare may have lost its dont_touch, which kept the 1.1 repairs from
+# resizing, buffering or removing a cell on no timed path. The ECO must not do
+# any of these either, so a used spare is held to the master that the groups
+# were laid with and to exactly its listed nets instead.
+set laid_masters {
+  flop DFFHQNx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  inverter1 INVx1_ASAP7_75t_R
+  inverter2 INVx1_ASAP7_75t_R
+  buffer BUFx2_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
 }
 set incomplete 0
 set wrong_master 0
@@ -77,14 +168,20 @@ foreach group [lsort -integer [dict keys $groups]] {
   set xs {}
   set ys {}
   dict for {kind inst} $members {
-    if {![regexp [dict get $kinds $kind] [[$inst getMaster] getName]]} {
+    set listed [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : {}}]
+    set master [[$inst getMaster] getName]
+    set allowed [dict get $kinds $kind]
+    if {$listed ne {}} {
+      set allowed "^[dict get $laid_masters $kind]\$"
+    }
+    if {![regexp $allowed $master]} {
       incr wrong_master
-      puts "Spares: [$inst getName] is a [[$inst getMaster] getName]"
+      puts "Spares: [$inst getName] is a $master"
     }
     if {![$inst isPlaced]} {
       incr unplaced
     }
-    if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    if {$kind ne "flop" && $listed eq {} && ![$inst isDoNotTouch]} {
       incr touchable
     }
     set box [$inst getBBox]
@@ -96,6 +193,9 @@ foreach group [lsort -integer [dict keys $groups]] {
         continue
       }
       set net [$iterm getNet]
+      if {[dict exists $listed [[$iterm getMTerm] getName]]} {
+        continue
+      }
       if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
         # The flip-flop's clock must be on the clock tree
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -127,13 +227,65 @@ foreach group [lsort -integer [dict keys $groups]] {
   dict set centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+set unlisted [expr {$change_file eq "" ? "" : " not listed"}]
 check "every group holds [join [dict keys $kinds] {, }]" [expr {$incomplete == 0 && $wrong_master == 0}] \
   "$incomplete groups incomplete, $wrong_master cells of another master"
 check "every spare placed" [expr {$unplaced == 0}] "$unplaced unplaced"
-check "every data input tied low by its group's tie cell" [expr {$untied == 0}] "$untied inputs otherwise"
+check "every data input$unlisted tied low by its group's tie cell" [expr {$untied == 0}] "$untied inputs otherwise"
 check "every spare flip-flop clocked from the tree" [expr {$unclocked == 0}] "$unclocked on no clock net"
-check "every output open" [expr {$loaded == 0}] "$loaded outputs with loads"
-check "every spare but the flip-flops dont_touch" [expr {$touchable == 0}] "$touchable free"
+check "every output$unlisted open" [expr {$loaded == 0}] "$loaded outputs with loads"
+check "every [expr {$change_file eq "" ? "" : "unused "}]spare but the flip-flops dont_touch" \
+  [expr {$touchable == 0}] "$touchable free"
+if {$change_file ne ""} {
+  check "every listed cell and pin present" [expr {$absent == 0}] "$absent missing"
+  check "every listed pin on its listed net" [expr {$misconnected == 0}] "$misconnected otherwise"
+
+  # Count the drivers of each listed net
+  set wrong_drivers 0
+  foreach name [dict keys $listed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      incr wrong_drivers
+      puts "Spares: net $name has $drivers drivers"
+    }
+  }
+  check "every listed net driven once" [expr {$wrong_drivers == 0}] "$wrong_drivers otherwise"
+
+  # Report what the change leaves for the next one
+  set idle_groups 0
+  set left {}
+  foreach group [dict keys $groups] {
+    set idle 1
+    dict for {kind inst} [dict get $groups $group] {
+      if {[dict exists $used [$inst getName]]} {
+        set idle 0
+      } elseif {$kind ne "tie"} {
+        dict incr left $kind
+      }
+    }
+    incr idle_groups $idle
+  }
+  foreach kind [dict keys $kinds] {
+    if {$kind ne "tie"} {
+      puts "Spares: groups with an unused $kind: [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}] of [dict size $groups]"
+    }
+  }
+  puts "Spares: groups wholly unused: $idle_groups of [dict size $groups], [dict size $used] spares used"
+}
 if {[dict size $centres] == 0} {
   puts "Spares: FAIL, no complete group"
   exit 1

@@ -49,8 +49,8 @@ module reset_outputs_tb;
   always #0.5 clk = ~clk;
 
   // Unknown samples of each control output
-  localparam int CONTROLS = 5;
-  string names [CONTROLS] = '{"pt_tready", "vx_tvalid", "vx_tlast", "vx_tuser", "scan_out"};
+  localparam int CONTROLS = 6;
+  string names [CONTROLS] = '{"pt_tready", "vx_tvalid", "vx_tlast", "vx_tuser[0]", "vx_tuser[1]", "scan_out"};
   int    unknown [CONTROLS];
   int    first_unknown [CONTROLS];
   int    cycle;
@@ -70,8 +70,9 @@ module reset_outputs_tb;
       state_unknown[0] = $isunknown(pt_tready);
       state_unknown[1] = $isunknown(vx_tvalid);
       state_unknown[2] = $isunknown(vx_tlast);
-      state_unknown[3] = $isunknown(vx_tuser);
-      state_unknown[4] = $isunknown(scan_out);
+      state_unknown[3] = $isunknown(vx_tuser[0]);
+      state_unknown[4] = $isunknown(vx_tuser[1]);
+      state_unknown[5] = $isunknown(scan_out);
       for (int i = 0; i < CONTROLS; i++) begin
         if (state_unknown[i]) begin
           if (unknown[i] == 0)
@@ -142,9 +143,9 @@ module reset_outputs_tb;
     failed = 0;
     for (int i = 0; i < CONTROLS; i++) begin
       if (unknown[i] == 0)
-        $display("Reset: %-9s known in every cycle", names[i]);
+        $display("Reset: %-11s known in every cycle", names[i]);
       else begin
-        $display("Reset: %-9s FAIL, unknown in %0d cycles from cycle %0d", names[i], unknown[i],
+        $display("Reset: %-11s FAIL, unknown in %0d cycles from cycle %0d", names[i], unknown[i],
                  first_unknown[i]);
         failed++;
       end

@@ -70,13 +70,72 @@ proc scan_gate_output {iterm} {
   return [[$inst findITerm Y] getNet]
 }
 
-# Count the flip-flops, spares aside
+# Return the output net of a scan multiplexer whose data input this is, or NULL
+# The multiplexer is an AND-OR with the pin's partner select on scan_en and the
+# other select on an inverter of scan_en, as a metal-only change builds it.
+proc scan_mux_output {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AOI?22x} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  switch [[$iterm getMTerm] getName] {
+    A2 {
+      lassign {A1 B1} select other
+    }
+    B2 {
+      lassign {B1 A1} select other
+    }
+    default {
+      return NULL
+    }
+  }
+  set select_net [[$inst findITerm $select] getNet]
+  if {$select_net eq "NULL" || ![dict exists $::enable_nets [$select_net getName]]} {
+    return NULL
+  }
+  set other_net [[$inst findITerm $other] getNet]
+  if {$other_net eq "NULL"} {
+    return NULL
+  }
+  set inverted 0
+  foreach driver [$other_net getITerms] {
+    set driver_inst [$driver getInst]
+    if {[$driver isOutputSignal] && [string match INV* [[$driver_inst getMaster] getName]]} {
+      set input [[$driver_inst findITerm A] getNet]
+      set inverted [expr {$input ne "NULL" && [dict exists $::enable_nets [$input getName]]}]
+    }
+  }
+  if {!$inverted} {
+    return NULL
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+# Count the flip-flops, unused spares aside
+# A spare flip-flop whose D no longer comes from its tie cell has been taken
+# into the design, and its scan multiplexer puts it on a chain.
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|DHL|DLL)} $master] && ![string match spare_* [$inst getName]]} {
-    dict set flops [$inst getName] 0
+  if {![regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$data getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+  }
+  dict set flops [$inst getName] 0
 }
 
 # Trace every chain from scan_in to scan_out
@@ -87,6 +146,8 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set length 0
   set parity 0
   set gates 0
+  set muxes 0
+  set after_mux 0
   set ended ""
   set problem ""
   while {$ended eq "" && $problem eq ""} {
@@ -111,8 +172,12 @@ for {set i 0} {$i < $scan_chains} {incr i} {
       set pin [[$target getMTerm] getName]
       if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
         lappend steps [list flop $target $end_parity]
+      } elseif {$after_mux && [string match DFFHQN* [$master getName]] && $pin eq "D"} {
+        lappend steps [list flop $target $end_parity]
       } elseif {[scan_gate_output $target] ne "NULL"} {
         lappend steps [list gate $target $end_parity]
+      } elseif {[scan_mux_output $target] ne "NULL"} {
+        lappend steps [list mux $target $end_parity]
       }
     }
     if {[llength $steps] != 1} {
@@ -120,6 +185,13 @@ for {set i 0} {$i < $scan_chains} {incr i} {
       break
     }
     lassign [lindex $steps 0] kind target parity
+
+    # Require a multiplexer to feed a flip-flop's D and nothing else
+    if {$after_mux && ($kind ne "flop" || [[$target getMTerm] getName] ne "D")} {
+      set problem "scan multiplexer output [$net getName] drives no flip-flop's D after $length flops"
+      break
+    }
+    set after_mux 0
     switch $kind {
       port {
         set ended $target
@@ -128,10 +200,19 @@ for {set i 0} {$i < $scan_chains} {incr i} {
         incr gates
         set net [scan_gate_output $target]
       }
+      mux {
+        incr muxes
+        set after_mux 1
+        set parity [expr {$parity ^ [string match AOI* [[[$target getInst] getMaster] getName]]}]
+        set net [scan_mux_output $target]
+      }
       flop {
         set inst [$target getInst]
         dict incr flops [$inst getName]
         incr length
+        if {[string match spare_* [$inst getName]]} {
+          puts "Scan: chain $i: [$inst getName] is flop $length"
+        }
         # QN drives the inverse of the stored bit
         set parity [expr {$parity ^ 1}]
         set net [[$inst findITerm QN] getNet]
@@ -145,8 +226,8 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     incr faults
     puts "Scan: chain $i: FAIL, $problem"
   } else {
-    puts [format "Scan: chain %2d: %d flops, %d scan_en gates, %s" $i $length $gates \
-      [expr {$parity ? "inverted" : "true"}]]
+    puts [format "Scan: chain %2d: %d flops, %d scan_en gates%s, %s" $i $length $gates \
+      [expr {$muxes == 0 ? "" : $muxes == 1 ? ", 1 scan multiplexer" : ", $muxes scan multiplexers"}] [expr {$parity ? "inverted" : "true"}]]
   }
   lappend chains [list $i $length $parity $problem]
 }
