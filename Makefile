@@ -1,13 +1,9 @@
 # Market-PAG build
 
-SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
-.DELETE_ON_ERROR:
+include scripts/common.mk
 
-FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/flow
 PLACE_PASSES ?= full
-export FLOW_HOME FLOW_BUILD PLACE_PASSES
+export PLACE_PASSES
 
 # RTL from design.json's file list, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
@@ -16,27 +12,8 @@ ifdef W
 export W
 endif
 
-OPENROAD := openroad -no_init -no_splash -exit
-PROGRESS := { grep --line-buffered -E '^(Synthesis|Floorplan|Power grid|Scan|Timing|Clock|Route|Stream|Check|Error|ERROR|\[ERROR)' || true; }
-
-.PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench formal-compare-bit0 signoff-bench signoff-early test-w4 ci clean FORCE
+.PHONY: all synth floorplan pdn place repair cts groute route eco eco2 final gds signoff ci-flow check-floorplan bench formal-compare-bit0 signoff-bench signoff-eco-bench signoff-early test-w4 ci clean
 all: place
-
-# Write a stage's key, a hash of its inputs' content, and touch it only when
-# the hash changes, so that a stage reruns on new content and never on dates.
-define input_key
-	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
-endef
-
-# Run one stage, keeping its log and printing its progress and run time
-define run_stage
-	@echo "$(1): started"
-	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | $(PROGRESS) || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
-	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
-endef
 
 # Synthesis
 synth: $(FLOW_BUILD)/1_synth.v
@@ -145,6 +122,10 @@ formal-compare-bit0:
 signoff-bench:
 	signoff run signoff/market_pag.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# The same checks on the ECO's patched copy, with its planted faults
+signoff-eco-bench: eco-sources
+	signoff run signoff/market_pag_eco.toml --only lock,design,bench,faults --out build/signoff/eco_bench
+
 # Sign-off's early checks on the placed database
 signoff-early: $(FLOW_BUILD)/4_place.odb
 	signoff run signoff/market_pag.toml --early $(FLOW_BUILD)/4_place.odb
@@ -152,29 +133,49 @@ signoff-early: $(FLOW_BUILD)/4_place.odb
 # What CI runs
 # CI places without the timing- and routability-driven passes, in a build
 # folder of its own, so that no later stage starts from its placement. The
-# function checks run beside the flow, and their output follows it.
+# function checks run beside the flow, and their output follows it. The
+# ECO's checks wait for release 1.1's, since its planted faults copy the
+# build folder, which the other sign-off run is still writing until then.
 ci:
 	@mkdir -p build; \
 	echo "CI: sign-off function checks running, output in build/signoff_bench.log"; \
-	$(MAKE) signoff-bench > build/signoff_bench.log 2>&1 & bench=$$!; \
+	echo "CI: the ECO's function checks follow them, output in build/signoff_eco_bench.log"; \
+	{ bench_status=0; \
+	  $(MAKE) signoff-bench > build/signoff_bench.log 2>&1 || bench_status=1; \
+	  $(MAKE) signoff-eco-bench > build/signoff_eco_bench.log 2>&1 || bench_status=1; \
+	  exit $$bench_status; } & bench=$$!; \
 	status=0; \
 	$(MAKE) ci-flow signoff-early FLOW_BUILD=build/ci PLACE_PASSES=quick || status=1; \
 	wait $$bench || status=1; \
 	cat build/signoff_bench.log; \
+	cat build/signoff_eco_bench.log; \
 	exit $$status
 
-# Every stage to GDS, the project's own checks, and the whole sign-off run
-# The own checks run beside the sign-off run, which reads nothing of theirs,
-# and their output follows it. A failing check does not stop the others; the
+# Every stage to GDS, the project's own checks, and the whole sign-off run,
+# for release 1.1's design and then for the 1.2 ECO on it
+# The own checks and the ECO's build run beside the first sign-off run, which
+# reads nothing of theirs, and their output follows it. The ECO's own checks
+# run beside its sign-off run. A failing check does not stop the others; the
 # target fails if any did.
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	@mkdir -p build/checks; \
+	@mkdir -p build/checks/eco; \
 	echo "Checks: own checks running, output in build/checks/make_checks.log"; \
 	$(MAKE) -k checks > build/checks/make_checks.log 2>&1 & checks=$$!; \
+	echo "Eco: ECO build running, output in build/checks/eco/make_eco.log"; \
+	$(MAKE) eco-build > build/checks/eco/make_eco.log 2>&1 & eco=$$!; \
 	status=0; \
 	signoff run signoff/market_pag.toml || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/make_checks.log; \
+	eco_status=0; \
+	wait $$eco || eco_status=1; \
+	cat build/checks/eco/make_eco.log; \
+	if [ $$eco_status -ne 0 ]; then exit 1; fi; \
+	echo "Checks: ECO's own checks running, output in build/checks/eco/make_checks.log"; \
+	$(MAKE) -k eco-checks > build/checks/eco/make_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/market_pag_eco.toml || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/eco/make_checks.log; \
 	exit $$status
 
 clean:
@@ -192,4 +193,8 @@ include scripts/network.mk
 # Hand-off views from the final database
 include scripts/views.mk
 
-FORCE:
+# Release 1.2 ECO on the final database
+include scripts/eco.mk
+
+# Mask changes of the ECO and its reset check
+include scripts/mask.mk
