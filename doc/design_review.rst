@@ -158,3 +158,86 @@ Cases of the second reading
        with the flag and no points is the end-of-frame flush.
      - ``tiles``
      - pass, run 16
+
+Release 1.2 plan: start flag as a metal-only ECO
+------------------------------------------------
+
+One reading of the release 1.2 plan against the released stream-out slice,
+the spare-cell and scan scripts and the sign-off command's rules for an ECO
+found five faults and one lesser point (L1). The plan's logic for the flag
+held: the first-beat term is NOR(``in_packet``, ``readback_valid``) at the
+slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
+16's final database (record of run 17, the ECO preview).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - The ECO reroutes the nets of ``in_packet``, ``readback_valid``,
+       ``skid_valid`` and the port entry's load, and the frozen-layer
+       check fails every changed shape on a layer that it names, so a list
+       of the layers that may change fails at once.
+     - serious
+     - The frozen table names only the layers that must stay, V7, M8, V8
+       and M9. Cells and fill are held by ``base_layers``.
+     - the ECO's sign-off run, ``frozen``
+     - pass, run 17 (ECO preview)
+   * - E2
+     - The first voxel beat after reset raises ``vx_tuser[1]``, and the
+       electrical check fails a switching port whose net meets a cell other
+       than a buffer or an inverter. The flow gave this port no port buffer
+       because it was constant.
+     - serious
+     - The new port flip-flop drives the pin through its group's spare
+       buffer.
+     - the ECO's sign-off run, ``electrical``
+     - pass, run 17 (ECO preview)
+   * - E3
+     - A first beat waits in the port entry while ``vx_tready`` toggles. An
+       inverter, a NAND2 and an AO22 spread 30 to 40 um apart add about
+       100 to 150 ps at the slow corner, where the released slice's
+       registers have 41 to 62 ps from ``vx_tready``.
+     - serious
+     - As in the released slice, the flag's next value is worked out from
+       flip-flops for ``vx_tready`` high and low, reset included, and the
+       buffered ``vx_tready`` selects between them in one AO22 in the group
+       nearest its input buffer.
+     - the ECO's setup and hold on the ``vx_tready`` paths
+     - pass, run 17 (ECO preview)
+   * - E4
+     - The spare-cell check fails an input off the tie net, an output with
+       a load and a cleared dont_touch, so it fails every group that the
+       ECO uses.
+     - serious
+     - The check reads the ECO's change list, holds the used cells to their
+       listed connections and every other spare to the 1.1 rules, and
+       reports the groups left by kind.
+     - ``make check-spares`` on the ECO's database, and the fail demo
+       ``eco_spares`` (one wrong pin in a copy of the change list)
+     - pass, run 17 (ECO preview)
+   * - E5
+     - The scan tracer follows chains only through buffers, inverters, scan
+       flip-flops' ``SI`` pins and the ``scan_en`` gates, and stops at the
+       new flip-flops' scan multiplexers.
+     - serious
+     - The tracer passes through an AO22 whose select is on the ``scan_en``
+       tree and whose other select is an inverter of it, and counts the
+       used spare flip-flops as chain flip-flops.
+     - ``make check-scan-shift`` on the ECO's netlist, and the fail demo
+       ``eco_scan_select``
+     - pass, run 17 (ECO preview)
+   * - L1
+     - The port-register spread is 28.5 ps against 30 at the slow corner,
+       so a new port flip-flop on a distant leaf could break it.
+     - minor
+     - The port flip-flop is taken from the group whose flip-flop already
+       sits on a leaf of four ``vx_tdata`` port registers.
+     - ``make check-clock-tree`` on the ECO's database
+     - pass, run 17 (ECO preview)

@@ -256,7 +256,9 @@ column header.
 Scan
 ----
 
-Every flip-flop is on one of 16 scan chains, 16,699 flip-flops in all.
+Every flip-flop is on one of 16 scan chains, 16,699 flip-flops in all in
+release 1.1 and 16,701 in release 1.2, whose start flag ECO adds two spare
+flip-flops to chains 11 and 14.
 Chain i enters on ``scan_in[i]`` on the west edge and leaves on
 ``scan_out[i]`` on the east edge at the same height. Chain 0 holds the
 southernmost sixteenth of the flip-flops and chain 15 the northernmost. An
@@ -279,6 +281,7 @@ chains                                 flip-flops   pattern at the end
 =====================================  ===========  ===================
 0, 3, 6, 9, 12                         1,043        inverted
 1, 2, 4, 5, 7, 8, 10, 11, 13 to 15     1,044        true
+11 and 14, release 1.2                 1,045        inverted
 =====================================  ===========  ===================
 
 The order within a chain follows placement and clock arrival and changes
@@ -365,9 +368,51 @@ free for your routing, as far as your own grid leaves it. ASAP7 has no
 routing layer above M9. The block was extracted with nothing routed above
 it, and wires of yours over it add coupling that its timing did not see.
 
+Release 1.2
+-----------
+
+Release 1.2 drives ``vx_tuser[1]`` as the first-beat flag of each tile's
+packet, as the Market-PAG interface specification gives it. In release 1.1
+the pin is a constant 0. Pins, outline, supply straps and every base layer
+are those of release 1.1: the change is made by connecting spare cells in
+the metal layers, so only the masks below change. The flag leaves a port
+register clocked from the same leaf as four ``vx_tdata`` port registers,
+through a buffer, within the same 550 ps budget as the rest of the voxel
+port, and the new paths from ``vx_tready`` stay inside its 550 ps budget.
+
+======  ======================================================================
+layer   change against release 1.1 (run 17's GDS against run 16's)
+======  ======================================================================
+M1      the M1 enclosures of 98 VIA12 cells added and 75 removed
+V1      98 VIA12 cells added, 75 removed
+M2      285 shapes added, 222 removed, and the enclosures of VIA12 and VIA23
+V2      441 VIA23 cells added, 296 removed
+M3      375 shapes added, 257 removed
+V3      101 VIA34 cells added, 58 removed
+M4      77 shapes added, 40 removed
+V4      22 VIA45 cells added, 6 removed
+M5      22 shapes added, 5 removed
+V5      16 VIA56 cells added, 4 removed
+M6      8 shapes added, 2 removed
+======  ======================================================================
+
+V6, M7, V7, M8, V8, M9 and every base layer are unchanged. The table comes
+from ``make mask-changes`` (``scripts/mask_changes.py``), which compares
+the two GDS files shape by shape on each layer and the via cells as
+instances.
+
+The views of release 1.2 come from the ECO's database (``make eco-views``,
+into ``build/eco/views``). Their Liberty has a clock-to-output arc on
+``vx_tuser[1]``, 389.7 ps at the smallest load at SS in run 17, where
+release 1.1's has none. The LEF abstract equals release 1.1's but for its
+header line.
+
 Open items
 ----------
 
+* Release 1.2 is not released yet. Its ECO signs off on a copy of run 16's
+  database (run 17), but the release run from a clean checkout has not
+  been made.
 * The block is signed off by run 16 (commit d456035), with small
   margins: setup +25.3 ps at SS and hold +8.4 ps at FF, both in functional
   mode.

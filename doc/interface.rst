@@ -22,7 +22,7 @@ port               dir    edge   function
 ``pt_tvalid``      in     west   point stream valid
 ``pt_tready``      out    west   point stream ready, from flip-flops
 ``vx_tdata``       out    east   voxel stream data, 128 bits, from flip-flops
-``vx_tuser``       out    east   beat type, 2 bits
+``vx_tuser``       out    east   beat type in bit 0, first voxel of a tile in bit 1
 ``vx_tlast``       out    east   last voxel of a tile, or a readback beat
 ``vx_tvalid``      out    east   voxel stream valid
 ``vx_tready``      in     east   voxel stream ready
@@ -77,12 +77,21 @@ A header with the close flag and no points is the end-of-frame flush.
 Voxel stream beats
 ------------------
 
-=============  ================  ======================================================
-``vx_tuser``   beat              ``vx_tlast``
-=============  ================  ======================================================
-0              voxel             1 on the last voxel of a tile
-1              readback          always 1
-=============  ================  ======================================================
+================  ================  ======================================================
+``vx_tuser[0]``   beat              ``vx_tlast``
+================  ================  ======================================================
+0                 voxel             1 on the last voxel of a tile
+1                 readback          always 1
+================  ================  ======================================================
+
+From release 1.2 on, ``vx_tuser[1]`` is 1 on the first voxel beat of each
+tile's packet and 0 on every other beat, readback beats included, so that a
+receiver can open a tile without counting ``vx_tlast``. A one-voxel packet
+has ``vx_tuser[1]`` and ``vx_tlast`` both 1. A readback beat between two
+packets leaves the next voxel beat first, and after reset, also after a
+packet cut by reset, the next voxel beat is first. Like the rest of the
+beat, the flag is held while ``vx_tready`` is low. It is 0 from reset until
+the first beat. In release 1.1 ``vx_tuser[1]`` is always 0.
 
 A voxel beat holds:
 

@@ -25,7 +25,10 @@ Running the report
 (``constraints/func.sdc`` with propagated clocks), and reports setup at the
 slow corner. It takes about five minutes (323 s on run 13's database). To
 report another build folder, give it on the make command line, for example
-``make FLOW_BUILD=/path/to/flow network-report``.
+``make FLOW_BUILD=/path/to/flow network-report``. ``make
+eco-network-report`` reports the start flag ECO's database in
+``build/eco``. On run 17's, it lists the same twenty paths with the same
+slacks as on run 16's.
 
 ``flow/network_report.tcl`` writes two files to the build folder's
 ``reports/``:

@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Market-PAG 1.2, in preparation
+------------------------------
+
+Release 1.2 drives ``vx_tuser[1]`` as the first-beat flag of each tile's
+packet (the interface specification's Voxel stream beats), by a metal-only
+ECO on release 1.1's final database. It is built and its sign-off passes on
+a copy of run 16's database (run 17), but the release run, one ``make
+signoff`` in a clean clone that rebuilds release 1.1 and then the ECO, has
+not been made, so 1.2 is not released.
+
+What changes from 1.1:
+
+* 21 spare cells in groups 66, 77, 88, 98, 108 and 109 are connected by the
+  change list ``eco/start_flag.changes``, which names each pin, its net and
+  the RTL signal that the net carries (the specification's Start flag ECO
+  section). The two new flip-flops keep full scan, on chains 11 and 14.
+* The released constant driver of ``vx_tuser[1]`` keeps its place with its
+  output open, and the new port flip-flop drives the pin through its group's
+  buffer.
+* Only the 40 touched nets are routed again, on M2 to M6, with new vias on
+  V1 to V5 (the integration notes' Release 1.2 section gives the changed
+  masks). No cell is added, removed, moved or resized, and V6 and above and
+  every base layer are unchanged.
+* ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and the flow scripts of 1.1
+  are unchanged. The RTL, model and testbench change is a patch in ``eco/``
+  that ``make eco-sources`` applies to a copy in ``build/eco/src``.
+
+Run 17's ECO sign-off (``signoff/market_pag_eco.toml``) ends in SIGNOFF
+PASS with 30 checks passed, among them the frozen table against release
+1.1's final database (base layers, pins, pin order, outline, ports, and the
+layers V7, M8, V8 and M9), equivalence with the patched RTL resynthesised,
+the patched testbench, whose new phases check the flag after reset, on a
+one-voxel packet, after readback beats, held in the port and skid entries
+and after a reset inside a packet, and six planted faults in the flag's
+logic, each caught by its run. Setup is +25.3 ps at SS and hold +8.9 ps at
+FF in both modes. From ``vx_tready`` to the flag's register setup is
++210.8 ps at SS and hold +18.6 ps at FF, and from that register to the pin
++255.1 and +56.4 ps, by the ECO's final stage on its extracted wires. Power
+on the workload is 113.7 mW, as for 1.1. The own checks pass as for 1.1,
+with the skew on the twenty worst setup paths at SS failing at 35.9 ps as
+in run 16. The ECO's views (``make eco-views``) pass their own check, and
+their Liberty gains a clock-to-output arc on ``vx_tuser[1]``, 389.7 ps at
+the smallest load at SS. The details are in ``runs/17_eco_preview.rst``.
+
 Market-PAG 1.1
 --------------
 

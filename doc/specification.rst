@@ -452,8 +452,9 @@ exactly 16 cycles.
 Scan
 ~~~~
 
-Every functional flip-flop is on one of 16 scan chains, and the spare
-flip-flops (see Spare cells) are on none. The chains are stitched by
+Every functional flip-flop is on one of 16 scan chains, and the unused
+spare flip-flops (see Spare cells) are on none. The two spare flip-flops
+that the start flag ECO uses join chains 11 and 14 (see Start flag ECO). The chains are stitched by
 location after placement, in 16 bands from south to north, and stitched
 again after the clock tree: within its band, each chain takes the clock
 leaves in windows of 10 ps of arrival at the fast corner, from the latest
@@ -563,7 +564,7 @@ named after its tie cell, since a Verilog netlist cannot hold a net and an
 instance of one name. The spare flip-flop's ``CLK`` is on ``clk`` and gets a
 leaf of the clock tree like any ungated register, so that a change which
 uses it needs no clock wiring, and the timer sees no unclocked register. It
-is on no scan chain. Every output is left open. The tie cell counts as a
+is on no scan chain until a change uses it. Every output is left open. The tie cell counts as a
 spare, so the groups add 880 cells, about 1% of the placed cells.
 
 The clock tree stage lays the groups as soon as it has read the repaired
@@ -616,10 +617,105 @@ share of standard cells      0.8% to 1.2%           about 1%, taps, fill and mac
 ===========================  =====================  ==============================================
 
 Distances are taken between group centres, the mean of the cells' centres,
-and the row sites are sampled every micron. In run 16 the spares moved at
+and the row sites are sampled every micron. On an ECO's database the check
+reads the ECO's change list (``ECO_CHANGES``). Every pin that the list names
+must be on its listed net, the other inputs of a used spare on its group's
+tie net and its other outputs open, and each used spare keeps its master.
+The spares that the list does not name are held to the rules above, and the
+check reports how many groups still hold an unused cell of each kind. In run 16 the spares moved at
 most 1.19 um in legalization. On its final database the farthest nearest
 neighbour was 15.66 um away, and the farthest row site lay 15.13 um from a
 group, just east of the pose table's keep-out.
+
+Start flag ECO
+--------------
+
+Release 1.2 drives ``vx_tuser[1]``, constant 0 until then, as the first-beat
+flag of the voxel stream (Interface specification, Voxel stream beats). The
+change is made in the metal layers alone, on release 1.1's final database,
+with spare cells only. The RTL of release 1.1 stays as it is, so that make
+rebuilds its database, and the patched RTL, model and testbench are made in
+a copy by the patches in ``eco/``. The change list ``eco/start_flag.changes``
+names every pin that the ECO connects, the net that it joins and the RTL
+signal that the net carries.
+
+The flag needs two registers in the stream-out's register slice, one in the
+skid entry and one in the port entry. The first-beat term is taken at the
+slice's source:
+
+::
+
+   source_first  = vb_valid & ~in_packet & ~readback_valid
+   first_pending = skid_valid ? skid_first : source_first
+
+``skid_first`` is loaded with ``source_first`` whenever the skid entry is
+empty, like the rest of the skid entry. A readback beat is never first, and
+it leaves ``in_packet`` low, so the voxel beat after it is first. Because
+``source_first`` includes ``vb_valid``, ``first_pending`` is 0 when no beat
+is offered, and the port entry needs no ``pending`` term. As for the valid
+flags, the port bit's next value is worked out from flip-flops for
+``vx_tready`` high and for ``vx_tready`` low, reset included:
+
+::
+
+   first_if_ready   = ~rst & ((~main_valid | ~port_block) ? first_pending : main_first)
+   first_if_stalled = ~rst & (~main_valid ? first_pending : main_first)
+   main_first      <= vx_tready ? first_if_ready : first_if_stalled
+
+The buffered ``vx_tready`` then selects between the two in one AO22, in the
+group nearest its input buffer, so that no chain of x1 spares lies between
+the pin and the register (design review case E3). The inverse select comes
+from an inverter beside it, and the port flip-flop's scan multiplexer
+follows, 16 um south. The port flip-flop holds ``~main_first`` (the spare
+flip-flop has only an inverted output), and its ``QN`` drives the pin through
+its group's spare buffer, since a switching port needs a port buffer. The
+released constant driver of ``vx_tuser[1]``, a buffer on a tie cell, keeps
+its place with its output open.
+
+The groups are the ones nearest the slice, whose control registers lie at
+x = 181 to 186 um and y = 111 to 118 um, and the pins of the voxel port,
+at x = 189.9 um and y = 150 to 155 um. Column 11 of the grid, at
+x = 178.74 um, runs between them. Its four groups beside the slice and the
+port (77, 88, 98 and 109) have one AO22 each, so the other two AO22s come
+from group 66, the next one south in the column, and group 108, the nearest
+west of group 109. Places are those of each group's flip-flop:
+
+=======  ====================  ======================================================
+group    x, y (um)             use
+=======  ====================  ======================================================
+88       178.74, 118.26        ``source_first``, ``first_pending``, ``~rst``: 5 um from
+                               the slice's source registers
+77       178.74, 103.14        ``skid_first`` and its scan multiplexer, the load
+                               terms of ``first_if_ready`` and ``first_if_stalled``.
+                               Its flip-flop is on the clock leaf of the skid entry's
+                               data registers
+66       178.74, 87.21         ``first_if_stalled``
+108      163.24, 149.31        ``first_if_ready``
+109      178.74, 149.31        the selection by ``vx_tready``: 9 um from its input
+                               buffer
+98       178.74, 133.65        ``main_first``, its scan multiplexer and the port
+                               buffer. Its flip-flop is on the clock leaf of four
+                               port registers of ``vx_tdata``, so the port-register
+                               spread needs no new clock wiring
+=======  ====================  ======================================================
+
+The two new flip-flops keep full scan. Each one's ``D`` is driven by an AO22
+used as a scan multiplexer: ``A1`` is on the ``scan_en`` net of the flip-flops
+beside it, ``B1`` on an inverter of that net, ``A2`` takes the chain from the
+flip-flop before it and ``B2`` the functional value. ``skid_first`` joins
+chain link ``skid_data[12]`` to ``skid_data[7]``, and ``main_first`` joins
+``skid_data[125]`` to ``skid_data[124]``, each between two flip-flops on its
+own clock leaf. The chains grow by one flip-flop each.
+
+The ECO script takes the listed pins off their tie nets, connects them, and
+checks that no cell was added, removed, resized or moved. It then takes the
+wires off every touched net, routes those nets globally on M2 to M7 while
+every other net keeps its global routes, and runs the detailed router, which
+may also move other nets' wires on M1 to M7 to clear its markers. V7 and the
+supply straps on M8 and M9 stay as released. The released layout has no
+metal fill, and its rows keep their filler cells since no cell moves, so no
+fill is redone. The ECO's database, netlist and GDS are written to
+``build/eco`` by ``make eco-build``.
 
 RTL freeze
 ----------

@@ -20,6 +20,58 @@ the north and south edges.
 
 ## Status
 
+Release 1.2 is built but not yet released. It drives `vx_tuser[1]`, a
+constant 0 in release 1.1, as a start-of-tile flag on the voxel stream (the
+interface specification's Voxel stream beats), by a metal-only ECO on
+release 1.1's final database: 21 spare cells in six groups are connected by
+the change list `eco/start_flag.changes`, and only their 40 nets are routed
+again, on M2 to M6 (the specification's Start flag ECO section). The RTL,
+model and testbench change is a patch in `eco/`, applied to a copy in the
+build folder, so release 1.1's sources and flow are unchanged. Run 17 built
+the ECO on a copy of run 16's database and signed it off with
+`signoff/market_pag_eco.toml`: SIGNOFF PASS, 30 checks passed, with the
+frozen table, the six planted faults and the goals of no cell added,
+removed, moved or resized among them. The release run, one `make
+signoff` in a clean clone that rebuilds release 1.1 and then the ECO, has
+not been made yet, so the figures of 1.2 below are run 17's preview, made
+with the scripts of commit acb0893 (`runs/17_eco_preview.rst`).
+
+Run 17 against release 1.1, printed by `scripts/eco_table.py`. The 1.1
+column is a sign-off run with the configuration of commit acb0893 on the
+same copy of run 16's database, whose figures equal run 16's record. The
+new paths' slack is the ECO final stage's own timing, with the same
+derates.
+
+| Figure | 1.1 (run 16's database) | 1.2 (run 17 preview) |
+|---|---|---|
+| Setup slack, func, SS | +25.3 ps | +25.3 ps |
+| Hold slack, func, FF | +8.4 ps | +8.9 ps |
+| Setup slack, shift, SS | +7568.4 ps | +7569.0 ps |
+| Hold slack, shift, FF | +8.4 ps | +8.9 ps |
+| vx_tready to the port flag, setup at SS | - | +210.8 ps |
+| port flag to vx_tuser[1], setup at SS | - | +255.1 ps |
+| vx_tready to the port flag, hold at FF | - | +18.6 ps |
+| port flag to vx_tuser[1], hold at FF | - | +56.4 ps |
+| Cells added | - | 0 |
+| Cells removed | - | 0 |
+| Cells moved | - | 0 |
+| Cells resized | - | 0 |
+| Nets rerouted | - | 41 |
+| Spares used | 0 | 21: 6 ao22 (66, 77, 88, 98, 108, 109), 1 buffer (98), 2 flop (77, 98), 7 inverter (77, 77, 88, 88, 98, 108, 109), 3 nand2 (77, 88, 98), 2 nor2 (77, 88) |
+| Changed GDS layers | - | M2 (+285 -222), M3 (+375 -257), M4 (+77 -40), M5 (+22 -5), M6 (+8 -2), VIA_VIA12 cells on M1 M2 V1 (+98 -75), VIA_VIA23 cells on M2 V2 M3 (+441 -296), VIA_VIA34 cells on M3 V3 M4 (+101 -58), VIA_VIA45 cells on M4 V4 M5 (+22 -6), VIA_VIA56 cells on M5 V5 M6 (+16 -4) |
+| GDS instances (vias) added, removed, moved | - | 678, 439, 0 |
+| Power | 113.7 mW | 113.7 mW |
+| Clock power | 15.3 mW | 15.3 mW |
+| Wire length | 610,109 um | 610,642 um |
+| Placed cells | 81,464 | 81,464 |
+
+The ECO's own checks pass as for 1.1 (scan shift through 16,701
+flip-flops, the four-state reset with `vx_tuser[1]` known after reset, the
+spare cells against the change list with 104 of 110 groups unused), and the
+clock check reads run 16's figures, its path skew at SS failing as listed
+below. The ECO's Liberty views gain a clock-to-output arc on `vx_tuser[1]`,
+and its network report equals run 16's.
+
 Release 1.1 is signed off. Run 16 rebuilt every stage with one `make
 signoff` in a clean clone of commit d456035, untouched while it ran, and
 its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed
@@ -117,8 +169,15 @@ spread and the setup and hold margins are met, and the first ECO round
 takes the routed wires off before its repairs, so its hold repair judges
 every net on the same estimate (run 13 had -53.9 ps of setup after that
 round's reroute; in run 16 it reads +23.1 ps of setup and +2.2 ps of hold after it).
+For release 1.2 the start flag ECO is closed on a copy of run 16's
+database (run 17): its patches, change list and layout stage, its sign-off
+configuration with the frozen table, planted faults and goals, its own
+checks, views and network report.
 
 Open:
+- Release 1.2 has no release run yet: one `make signoff` in a clean clone
+  of a commit that carries run 17's scripts, untouched while it runs, with
+  both sign-off runs ending in SIGNOFF PASS.
 - Skew on the twenty worst setup paths at SS, by the own clock check:
   35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
   over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
@@ -146,7 +205,10 @@ OpenROAD-flow-scripts installs it (`FLOW_HOME`, by default
     make ci
 
 This is what CI runs: `signoff run signoff/market_pag.toml --only
-lock,design,bench,mutants,coverage`, the flow from synthesis through placement
+lock,design,bench,mutants,coverage`, then `signoff run
+signoff/market_pag_eco.toml --only lock,design,bench,faults` on the ECO's
+patched copy, whose six planted faults in the start flag's logic must each
+fail a named run of the patched testbench, the flow from synthesis through placement
 (`make ci-flow`, with the floorplan and scan checks of
 `scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
 database. CI places in `build/ci` with `PLACE_PASSES=quick`, which leaves
@@ -160,8 +222,20 @@ detailed route and fill, two ECO rounds on the routed wires, final
 extraction, GDS), then runs the project's own checks (`make checks`: scan
 shift, four-state reset, SLVT share, utilization, clock insertion and skew,
 outline aspect, spare cells) beside the whole `signoff run`, whose output
-comes first. It takes about five and a half hours on four to eight threads, needs about 20 GB of memory in detailed
-routing, and fails while any check fails. `make check-fail-demos` shows
+comes first. It then builds the release 1.2 ECO (`make eco-build`: the
+patched RTL synthesised, the spare cells connected and their nets routed,
+the final database and GDS in `build/eco`) and runs the ECO's own checks
+(`make eco-checks`, the same checks on the ECO's database with its change
+list, the reset check on the patched RTL and the mask change report) beside
+`signoff run signoff/market_pag_eco.toml`. `signoff/market_pag.toml` judges
+release 1.1's design in `build/flow`; `signoff/market_pag_eco.toml` judges
+the ECO's in `build/eco`, with a frozen table against release 1.1's final
+database and goals of no cell added, removed, moved or resized. Release
+1.1's part took about four and a half hours in run 16 on four to eight
+threads and needs about 20 GB of memory in detailed routing. The ECO's
+build took about 35 minutes in run 17 and runs beside the first sign-off
+run, and its own sign-off run took about 40 minutes. The target fails while any
+check fails. `make check-fail-demos` shows
 each own check failing on a deliberate bad input.
 
 `make formal-compare-bit0` runs the proof that the one surviving mutant
@@ -173,7 +247,9 @@ hand-off views (GDS, LEF abstract, Liberty for each corner, netlists, SPEF
 and SDC) into the build folder, `make check-views` compares them, `make
 network-excerpt NETWORK_RUN="run N (commit C)"` writes
 `doc/network_paths_excerpt.txt` from the report, and `make picture` draws
-`doc/layout_units.png`.
+`doc/layout_units.png`. `make eco-views` and `make eco-network-report` do
+the same on the ECO's database, and `scripts/eco_table.py` prints release
+1.2's figures against release 1.1's.
 
 ## Layout of the repository
 
@@ -188,7 +264,8 @@ network-excerpt NETWORK_RUN="run N (commit C)"` writes
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration; `market_pag.limits.toml` is locked |
+| `signoff/` | sign-off configuration of release 1.1 and of the 1.2 ECO; `market_pag.limits.toml` is locked |
+| `eco/` | release 1.2 ECO: RTL and testbench patches, change list, planted faults, layout scripts |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
 | `formal/` | formal proofs beside the testbench |
