@@ -31,7 +31,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "Eco: [llength $entries] pin connections listed"
 
-# Note every cell's master and place, and every wired net's shapes
+# Note every cell's master, place and orientation
 # No cell may be added, removed, resized or moved.
 set before {}
 foreach inst [$block getInsts] {

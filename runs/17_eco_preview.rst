@@ -111,10 +111,14 @@ mutants caught                            29 of 30        29 of 30
 ========================================  ==============  ===============
 
 The new paths' slack is the ECO final stage's own timing on its extracted
-wires, with the 5% derates; sign-off's slack check covers the same paths
+wires, with the 5% derates. Sign-off's slack check covers the same paths
 and reports only the worst of each mode and corner. The worst setup path at
-TT moved 6.0 ps, and the worst hold path at FF gained 0.4 ps, with the
-worst SS setup path unchanged. Which paths moved at TT was not looked into.
+SS is unchanged. At TT the worst setup path is, in both runs, from
+``vx_tready`` to ``main_data_inverted[74]``, and it lost 6.0 ps: the input
+buffer of ``vx_tready`` now also drives group 109's inverter and AO22, so
+its load rose from 5.96 to 7.59 fF and its output slew from 21.8 to
+26.6 ps, which delays the released slice's select gate behind it (sign-off's
+TT setup reports of both runs). The worst hold path at FF gained 0.4 ps.
 
 The release 1.1 configuration, now split into ``signoff/market_pag.toml``
 and the shared ``signoff/market_pag_common.toml``, was run again on the

@@ -179,7 +179,7 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 81,464 cells, 13,396 um2, 1,132 hold buffers, 880 spares
      - ``16_release.rst``
    * - 17
-     - this commit, run 16's database copied, ``make eco-build`` and the ECO's sign-off
+     - acb0893, run 16's database copied, ``make eco-build`` and the ECO's sign-off
      - ECO preview of release 1.2: SIGNOFF PASS with the frozen table, faults and goals; the first attempt left the 20 new nets without wires (LVS opens), fixed; own clock check fails on path skew at SS (35.9 ps), as in run 16
      - +25.3
      - 0.0
