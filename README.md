@@ -235,9 +235,11 @@ database and goals of no cell added, removed, moved or resized. Release
 1.1's part took about four and a half hours in run 16 on four to eight
 threads and needs about 20 GB of memory in detailed routing. The ECO's
 build took about 35 minutes in run 17 and runs beside the first sign-off
-run, and its own sign-off run took about 40 minutes. The target fails while any
-check fails. `make check-fail-demos` shows
-each own check failing on a deliberate bad input.
+run, and its own sign-off run took about 40 minutes. The target fails
+while any check fails. `make check-fail-demos` shows each own check failing
+on a deliberate bad input, and `make eco-fail-demos` does the same for the
+checks that read the ECO: a change list with one wrong pin, a scan
+multiplexer whose select is off `scan_en`, and a start flag without reset.
 
 `make formal-compare-bit0` runs the proof that the one surviving mutant
 changes no output (`formal/compare_bit0`, about three minutes).
