@@ -169,6 +169,20 @@ The vias are instances of via cells in this GDS, so V1 to V5 and the M1
 enclosures of VIA12 change through them. V6, M7 and everything above, and
 every base layer, are unchanged.
 
+Rehearsal of make signoff
+-------------------------
+
+``make signoff`` ran once more, in a clone of commit 1f0a5d4 whose build
+folder was a copy of run 16's flow folder, so that no release 1.1 stage was
+rebuilt. It took 94 minutes. Release 1.1's sign-off ended in SIGNOFF PASS
+with 29 passed, the ECO built beside it, and the ECO's sign-off then ended
+in SIGNOFF PASS with 31 passed, its record check among them, against the
+figures that run 17 wrote. The ECO's routed database had the same MD5 as
+run 17's (8cc7c362), and its final DEF was byte-equal. In both the release's
+and the ECO's own checks only the clock check's path skew at SS failed
+(35.9 ps), so the target ended with an error, as intended. This is not the
+release run, since the flow was not rebuilt from a clean clone.
+
 Not run
 -------
 
