@@ -148,8 +148,10 @@ Cases of the second reading
      - The specification requires passes to overlap at W = 4. This design
        is built at W = 8, and the W = 4 rate is not a target of it.
      - the bench's W = 4 build (``make test-w4``), ``workload``
-     - open: W = 4 passes every run for function and measures 0.52 points
-       per cycle (0.5152 from ``tb/run.sh w4`` at commit 7359824), under 0.571
+     - open: W = 4 passes every run for function; its rate is 0.45 to 0.52
+       points per cycle depending on the order of keys within a tile
+       (interface specification, Rates; 0.5152 from ``tb/run.sh w4`` at
+       commit 7359824), under 0.571
    * - C4
      - The header's close flag could close the tile before or after that
        column's points, and the model and RTL could share either reading.

@@ -434,6 +434,8 @@ Open items
   target of this macro, which is built at ``W = 8``. In run 16 its
   sustained testbench run accepted one point per cycle. The testbench's
   ``W = 4`` build, which is a different build from this macro, passes
-  every testbench run for function but measures 0.52 points per cycle.
+  every testbench run for function; its rate is 0.45 to 0.52 points per
+  cycle, depending on the order of keys within a tile (interface
+  specification, Rates).
 * The SRAM figures are estimates, as above, until the SRAMs have timing
   views at every corner and a layout.

@@ -122,15 +122,16 @@ Configuration beats write and read requests read one register each. A
 register takes a write in stream order: beats after the write see the new
 value and beats before it the old one.
 
-===========  ============  ==========================================  ================  ==========
+===========  ============  ==========================================  ================  ============
 address      name          fields                                      legal writes      reset
-===========  ============  ==========================================  ================  ==========
+===========  ============  ==========================================  ================  ============
 0x00..0x3F   POSE[n]       pose-table word n (see the specification)   any value         not reset
 0x40         EDGE          voxel edge in cm, [6:0]                     4, 8, 16, 32, 64  16
 0x41         ORIGIN        x [15:0], y [31:16], z [47:32], signed cm   any value         0
-0x42         STATUS        error flag [0] (read), W [15:8] (read);     any value         0
-                           write 1 to [0] to clear the error flag
-===========  ============  ==========================================  ================  ==========
+0x42         STATUS        error flag [0] (read), W [15:8] (read),     any value         error flag 0
+                           other bits 0; write 1 to [0] to clear the
+                           error flag
+===========  ============  ==========================================  ================  ============
 
 EDGE reads back the edge in cm in [6:0] and zero above. ORIGIN reads back
 zero in [63:48]. The data bits of a write that a register does not hold are
@@ -164,8 +165,11 @@ illegal write                                  no register changes, no tile clos
                                                is set
 read response against voxel packets            a readback beat leaves only between the packets of
                                                two tiles, never inside one; whether it leaves
-                                               before or after the packet of a tile closed earlier
-                                               is free
+                                               before or after the packet of any other tile is
+                                               free, but the packets of tiles closed after its
+                                               request leave ahead of it at most once for each
+                                               earlier response that had not left when its
+                                               request transferred
 two read requests                              the second waits until the first response has left
 close flag on a header                         the open tile closes before that header's points
 close of an empty tile                         nothing happens; no packet leaves
@@ -179,15 +183,30 @@ If ``rst_n`` is low at rising edge ``k``, ``pt_tready`` and ``vx_tvalid``
 are low from edge ``k`` on, so no transfer completes after edge ``k``. All
 data in flight is discarded, a voxel packet cut by reset ends without
 ``vx_tlast``, and EDGE, ORIGIN and the error flag return to their reset
-values. The pose table keeps its contents. ``rst_n`` must stay low for at
-least 16 cycles. If ``rst_n`` is high from edge ``j`` on, the first
-transfer on either stream can complete at edge ``j+4``. After reset the
-block accepts and discards point beats until the first header.
+values. The pose table keeps its contents. A pose-table write that is
+still waiting for an earlier header at edge ``k`` is discarded. ``rst_n``
+must stay low for at least 16 cycles. If ``rst_n`` is high from edge ``j``
+on, the first transfer on either stream can complete at edge ``j+4``.
+After reset the block accepts and discards point beats until the first
+header.
 
 Rates
 -----
 
-The point stream accepts one point per cycle on average in steady state
-(two records per beat, so ``pt_tready`` is high about half the time) with
-columns of 16 points or more and a voxel stream that is always ready.
+At ``W = 8``, the width that this block is built with (STATUS reads 8 in
+W), the point stream accepts one point per cycle on average in steady
+state (two records per beat, so ``pt_tready`` is high about half the time)
+with columns of 16 points or more and a voxel stream that is always ready.
 Columns shorter than 16 points are limited to one column per 16 cycles.
+The figure holds while tiles fill to 256 records: a tile closed early takes
+as long to sort as a full one, about 240 cycles at ``W = 8``, so tiles
+closed every 16, 64 or 128 points give about 0.07, 0.27 or 0.53 points per
+cycle. At ``W = 4`` the rate is 0.45 to 0.52 points per cycle, depending on
+the order of keys within a tile: 0.448 with keys ascending in blocks of 16
+or 64 whose direction alternates, 0.461 with keys ascending, descending or
+all in one voxel, and 0.513 to 0.525 in scrambled order; a tile takes 530
+to 570 cycles at ``W = 4`` whatever its size. These figures come from
+simulations of the RTL outside the committed testbench, with identity poses,
+EDGE 4, columns of 32 points and a ready voxel stream, counted over 20,000
+cycles after 3,000 of warm-up; the testbench's own ``W = 4`` run, with its
+workload's key order, reads 0.5152.

@@ -149,9 +149,9 @@ What stays open
   ranges on the unshared tree give about 30 ps with no nominal skew; trials
   at the clock tree stage got no lower than 31.8 ps on estimated wires.
   The row stays in ``signoff/pending``.
-* At ``W = 4`` the sustained rate is 0.5152 points per cycle, under the
-  0.571 that the requirements give for that width (case C3 of the design
-  review). The release is built at ``W = 8``, where the rate is met.
+* At ``W = 4`` the sustained rate is 0.45 to 0.52 points per cycle,
+  depending on the order of keys within a tile, under the 0.571 that the
+  requirements give for that width (case C3 of the design review). The release is built at ``W = 8``, where the rate is met.
 * The SRAMs have typical-only timing views and no layout, so paths through
   them, their power and the IR drop are estimates.
 
@@ -225,9 +225,9 @@ What stays open
   against about 300 ps, and port registers spread over 58.7 ps at SS and
   52.2 ps at FF against 30 ps. Three attempts have missed them, and the row
   stays in ``signoff/pending``.
-* At ``W = 4`` the sustained rate is 0.5152 points per cycle, under the
-  0.571 that the requirements give for that width (case C3 of the design
-  review). The release is built at ``W = 8``, where the rate is met.
+* At ``W = 4`` the sustained rate is 0.45 to 0.52 points per cycle,
+  depending on the order of keys within a tile, under the 0.571 that the
+  requirements give for that width (case C3 of the design review). The release is built at ``W = 8``, where the rate is met.
 * The first ECO round's hold repair judges a new delay cell with its net
   unrouted. In run 13 it left -53.9 ps of setup after its reroute, which
   the second round recovered.

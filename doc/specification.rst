@@ -288,8 +288,9 @@ rate at ``W = 4`` is 0.571 points per cycle, 448 cycles per tile, which
 leaves 9 cycles for six drains. The merger therefore starts a pass's reads
 as soon as the rows that they need are written, overlapping the drain of one
 pass with the start of the next. This design is built at ``W = 8``; the
-``W = 4`` build is tested for function, and its rate is not a target of this
-design.
+``W = 4`` build is tested for function, and its rate, 0.45 to 0.52 points
+per cycle depending on the order of keys within a tile (interface
+specification, Rates), is not a target of this design.
 
 Region allocation
 ~~~~~~~~~~~~~~~~~
@@ -434,7 +435,8 @@ Reset discards all data in flight: points in the queue, poses, tiles in the
 banks and voxels not yet sent. A voxel packet cut by reset ends without
 ``vx_tlast``. The voxel edge, the origin and the error flag return to their
 reset values; the pose table keeps its contents, since the SRAM is not
-reset. After reset the block accepts and discards point beats until the
+reset, but a pose-table write that is still waiting for an earlier header
+at edge ``k`` is discarded. After reset the block accepts and discards point beats until the
 first header arrives, since their header was lost. The pass-through
 flip-flops are not reset and keep their two-cycle latency throughout.
 

@@ -181,8 +181,9 @@ Open:
 - Skew on the twenty worst setup paths at SS, by the own clock check:
   35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
   over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
-- At W = 4 the rate is 0.52 points per cycle, under the 0.571 that the
-  requirements give for W = 4; this build is at W = 8, where the rate is met.
+- At W = 4 the rate is 0.45 to 0.52 points per cycle, depending on the
+  order of keys within a tile, under the 0.571 that the requirements give
+  for W = 4; this build is at W = 8, where the rate is met.
 
 CI took about an hour before commit f05942b, 44 minutes of it in placement.
 It now places quickly in a folder of its own and runs the function checks
