@@ -32,7 +32,9 @@ set_output_delay {*}$outside -min 0 $camera_outputs
 set_input_delay {*}$outside -max 500 $reset_input
 set_input_delay {*}$outside -min 0 $reset_input
 
-# Scan ports, timed as in shift
+# Scan ports, at their shift budgets
+# scan_en's delay starts no path here, since it is held at 0 above; its
+# paths are timed in shift mode.
 set_input_delay {*}$outside -max 2000 [concat $scan_enable $scan_inputs]
 set_input_delay {*}$outside -min 0 [concat $scan_enable $scan_inputs]
 set_output_delay {*}$outside -max 2000 $scan_outputs

@@ -3,8 +3,12 @@
 set clock_period 10000
 source [file join [file dirname [info script]] common.sdc]
 
-# Hold scan_en high, since every flip-flop shifts in this mode
-set_case_analysis 1 $scan_enable
+# scan_en is timed as an input, not held by case analysis
+# The tester holds it high while shifting and takes it low around each
+# capture cycle, changing it within its budget after an edge of the 10 ns
+# clock, so its paths to the scan multiplexers, the clock gates' test
+# enables and the chain-end AND gates are timed here. With scan_en free,
+# both inputs of every scan multiplexer are timed at this period.
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
