@@ -1,34 +1,36 @@
-# Start flag ECO on release 1.1's final database
+# Metal-only ECO on release 1.1's final database, from its change lists
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow timing.tcl]
 
 set base $::env(ECO_BASE)
-set changes $::env(ECO_CHANGES)
+set change_files $::env(ECO_CHANGES)
 read_db $base
 set_thread_count 4
 source [file join [file dirname [info script]] .. flow liberty.tcl]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
-puts "Eco: base database $base, change list $changes"
+puts "Eco: base database $base, change lists $change_files"
 
-# Read the change list
+# Read the change lists, in their order
 # Each line is a cell, a pin, a net and the RTL signal that the net carries.
-set handle [open $changes]
 set entries {}
-set number 0
-foreach line [split [read $handle] "\n"] {
-  incr number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+foreach changes $change_files {
+  set handle [open $changes]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)(?:\s+(.*))?$} $line -> cell pin net signal]} {
+      error "$changes:$number: cannot read '$line'"
+    }
+    lappend entries [list "$changes:$number" $cell $pin $net]
   }
-  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)(?:\s+(.*))?$} $line -> cell pin net signal]} {
-    error "$changes:$number: cannot read '$line'"
-  }
-  lappend entries [list $number $cell $pin $net]
+  close $handle
 }
-close $handle
 puts "Eco: [llength $entries] pin connections listed"
 
 # Note every cell's master, place and orientation
@@ -82,11 +84,11 @@ foreach entry $entries {
   lassign $entry number cell pin net_name
   set inst [$block findInst $cell]
   if {$inst eq "NULL"} {
-    error "$changes:$number: no cell $cell"
+    error "$number: no cell $cell"
   }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "$changes:$number: $cell has no pin $pin"
+    error "$number: $cell has no pin $pin"
   }
   set old [$iterm getNet]
   if {$net_name eq "-"} {
@@ -95,12 +97,12 @@ foreach entry $entries {
     set net [find_net $net_name]
     if {$net eq "NULL"} {
       if {![string match eco_* $net_name]} {
-        error "$changes:$number: no net $net_name"
+        error "$number: no net $net_name"
       }
       set net [odb::dbNet_create $block $net_name]
       incr created
     } elseif {[string match eco_* $net_name] && ![dict exists $touched $net_name]} {
-      error "$changes:$number: net $net_name is in the base database"
+      error "$number: net $net_name is in the base database"
     }
   }
   dict set used_cells $cell $inst

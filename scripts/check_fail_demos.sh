@@ -120,7 +120,7 @@ for demo in $demos; do
         exit 1
       fi
       echo "Fault: spare_88_nand2 B listed on rst_back, not rb_ready"
-      CHECK_DB=$eco_db ECO_CHANGES=$out/eco_spares.changes \
+      CHECK_DB=$eco_db ECO_CHANGES="$out/eco_spares.changes eco/scan_enable.changes" \
         expect_failure eco_spares $openroad_run scripts/check_spares.tcl
 
       # Require the failure to come from the listed pin

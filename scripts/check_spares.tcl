@@ -48,36 +48,38 @@ if {[dict size $groups] == 0} {
   exit 1
 }
 
-# Read the change list of a metal-only ECO, if one is given
+# Read the change lists of a metal-only ECO, if any are given
 # Each line is "cell pin net signal...", where "#" starts a comment and a net
-# "-" leaves the pin open.
+# "-" leaves the pin open. A pin may be listed once over all the lists.
 set changes {}
-set change_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
-if {$change_file ne ""} {
-  if {![file exists $change_file]} {
-    puts "Spares: FAIL, no change list $change_file"
-    exit 1
-  }
+set change_files [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
+if {[llength $change_files] > 0} {
   set unparsed 0
-  set number 0
-  set channel [open $change_file]
-  while {[gets $channel line] >= 0} {
-    incr number
-    regsub {#.*} $line {} line
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] == 0} {
-      continue
+  foreach change_file $change_files {
+    if {![file exists $change_file]} {
+      puts "Spares: FAIL, no change list $change_file"
+      exit 1
     }
-    lassign $fields cell pin net
-    if {[llength $fields] < 3 || [dict exists $changes $cell $pin]} {
-      incr unparsed
-      puts "Spares: change list line $number not understood or repeated: [string trim $line]"
-      continue
+    set number 0
+    set channel [open $change_file]
+    while {[gets $channel line] >= 0} {
+      incr number
+      regsub {#.*} $line {} line
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 0} {
+        continue
+      }
+      lassign $fields cell pin net
+      if {[llength $fields] < 3 || [dict exists $changes $cell $pin]} {
+        incr unparsed
+        puts "Spares: change list $change_file line $number not understood or repeated: [string trim $line]"
+        continue
+      }
+      dict set changes $cell $pin $net
     }
-    dict set changes $cell $pin $net
+    close $channel
   }
-  close $channel
-  puts "Spares: change list $change_file, [dict size $changes] cells"
+  puts "Spares: change lists $change_files, [dict size $changes] cells"
   if {$unparsed > 0} {
     puts "Spares: FAIL, $unparsed lines of the change list not understood"
     exit 1
@@ -227,16 +229,16 @@ foreach group [lsort -integer [dict keys $groups]] {
   dict set centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-set unlisted [expr {$change_file eq "" ? "" : " not listed"}]
+set unlisted [expr {[llength $change_files] == 0 ? "" : " not listed"}]
 check "every group holds [join [dict keys $kinds] {, }]" [expr {$incomplete == 0 && $wrong_master == 0}] \
   "$incomplete groups incomplete, $wrong_master cells of another master"
 check "every spare placed" [expr {$unplaced == 0}] "$unplaced unplaced"
 check "every data input$unlisted tied low by its group's tie cell" [expr {$untied == 0}] "$untied inputs otherwise"
 check "every spare flip-flop clocked from the tree" [expr {$unclocked == 0}] "$unclocked on no clock net"
 check "every output$unlisted open" [expr {$loaded == 0}] "$loaded outputs with loads"
-check "every [expr {$change_file eq "" ? "" : "unused "}]spare but the flip-flops dont_touch" \
+check "every [expr {[llength $change_files] == 0 ? "" : "unused "}]spare but the flip-flops dont_touch" \
   [expr {$touchable == 0}] "$touchable free"
-if {$change_file ne ""} {
+if {[llength $change_files] > 0} {
   check "every listed cell and pin present" [expr {$absent == 0}] "$absent missing"
   check "every listed pin on its listed net" [expr {$misconnected == 0}] "$misconnected otherwise"
 

@@ -1,8 +1,9 @@
-# Release 1.2 ECO: start flag on vx_tuser[1]
+# Metal-only ECO on release 1.1: start flag on vx_tuser[1], scan_en hold
 
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := eco/start_flag_rtl.patch $(wildcard eco/start_flag_bench.patch)
+ECO_CHANGES := eco/start_flag.changes eco/scan_enable.changes
 
 .PHONY: eco-sources eco-bench
 
@@ -56,9 +57,9 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.key
 # Spare cells connected from the change list, touched nets routed again
 eco-layout: $(ECO_BUILD)/6_eco_routed.odb
 $(ECO_BUILD)/6_eco.key: $(ECO_BASE) FORCE
-	$(call eco_key,eco/start_flag.tcl eco/route.tcl eco/check_wires.tcl eco/start_flag.changes flow/settings.tcl flow/timing.tcl flow/liberty.tcl constraints/*.sdc $(ECO_BASE))
+	$(call eco_key,eco/start_flag.tcl eco/route.tcl eco/check_wires.tcl $(ECO_CHANGES) flow/settings.tcl flow/timing.tcl flow/liberty.tcl constraints/*.sdc $(ECO_BASE))
 $(ECO_BUILD)/6_eco_routed.odb: $(ECO_BUILD)/6_eco.key
-	$(call eco_stage,eco_layout,FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_CHANGES=eco/start_flag.changes $(OPENROAD) eco/start_flag.tcl)
+	$(call eco_stage,eco_layout,FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_CHANGES="$(ECO_CHANGES)" $(OPENROAD) eco/start_flag.tcl)
 
 # Final database, netlist, DEF, parasitics and reports
 eco-final: $(ECO_BUILD)/6_final.odb
@@ -82,7 +83,7 @@ eco-checks: eco-gds
 	$(MAKE) -k check-scan-shift check-slvt check-utilization check-clock-tree check-outline check-spares \
 	  check-reset-outputs-eco mask-changes \
 	  CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_DB=$(ECO_BUILD)/6_final.odb \
-	  CHECKS=build/checks/eco ECO_CHANGES=eco/start_flag.changes
+	  CHECKS=build/checks/eco ECO_CHANGES="$(ECO_CHANGES)"
 
 # Hand-off views from the ECO's database
 # The views' own rules are run on the ECO's folder, without the release's

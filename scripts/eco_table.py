@@ -43,22 +43,23 @@ def load_paths(path):
 
 
 # Count the spares that the change list uses, by kind and by group
-def load_spares(path):
-    if not path.is_file():
-        raise Missing(f"no change list {path}")
+def load_spares(paths):
     cells = set()
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split()
-        if len(fields) < 3:
-            raise Missing(f"{path}:{number}: cannot read '{line}'")
-        match = re.fullmatch(r"spare_(\d+)_(\w+)", fields[0])
-        if match:
-            cells.add((int(match.group(1)), match.group(2)))
+    for path in paths:
+        if not path.is_file():
+            raise Missing(f"no change list {path}")
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) < 3:
+                raise Missing(f"{path}:{number}: cannot read '{line}'")
+            match = re.fullmatch(r"spare_(\d+)_(\w+)", fields[0])
+            if match:
+                cells.add((int(match.group(1)), match.group(2)))
     if not cells:
-        raise Missing(f"{path} uses no spare cell")
+        raise Missing(f"{' '.join(map(str, paths))} use no spare cell")
     by_kind = defaultdict(list)
     for group, kind in sorted(cells):
         by_kind[re.sub(r"^inverter\d$", "inverter", kind)].append(group)
@@ -92,7 +93,8 @@ def main():
     parser.add_argument("--before", type=Path, default=Path("build/signoff/market_pag/report.json"))
     parser.add_argument("--after", type=Path, default=Path("build/signoff/market_pag_eco/report.json"))
     parser.add_argument("--final-log", type=Path, default=Path("build/eco/logs/eco_final.log"))
-    parser.add_argument("--changes", type=Path, default=Path("eco/start_flag.changes"))
+    parser.add_argument("--changes", type=Path, nargs="+",
+                        default=[Path("eco/start_flag.changes"), Path("eco/scan_enable.changes")])
     parser.add_argument("--masks", type=Path, default=Path("build/eco/reports/mask_changes.txt"))
     parser.add_argument("--names", nargs=2, default=["1.1", "1.2"])
     args = parser.parse_args()
