@@ -152,7 +152,7 @@ ci:
 	exit $$status
 
 # Every stage to GDS, the project's own checks, and the whole sign-off run,
-# for release 1.1's design and then for the 1.2 ECO on it
+# for release 1.1's design and then for the metal-only ECO on it
 # The own checks and the ECO's build run beside the first sign-off run, which
 # reads nothing of theirs, and their output follows it. The ECO's own checks
 # run beside its sign-off run. A failing check does not stop the others; the
@@ -193,7 +193,7 @@ include scripts/network.mk
 # Hand-off views from the final database
 include scripts/views.mk
 
-# Release 1.2 ECO on the final database
+# Metal-only ECO on the final database
 include scripts/eco.mk
 
 # Mask changes of the ECO and its reset check

@@ -136,10 +136,15 @@ your capturing register must tolerate.
      - in
      - 500 ps
      - the SoC's reset register beside the block
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - in
      - 2000 ps
-     - held constant in functional operation, ``scan_en`` low
+     - held constant in functional operation
+   * - ``scan_en``
+     - in
+     - none
+     - held low in functional operation, where it is not timed; its budget
+       is that of scan shift
    * - ``scan_out``
      - out
      - 2000 ps
@@ -147,7 +152,8 @@ your capturing register must tolerate.
    * - every input, in scan shift
      - in
      - 2000 ps
-     - the tester, 20% of the 10 ns shift period
+     - the tester, 20% of the 10 ns shift period; ``scan_en`` too, which
+       the tester takes low around each capture cycle
    * - every output, in scan shift
      - out
      - 2000 ps
@@ -269,8 +275,18 @@ AND gate with ``scan_en`` sits at each end of every chain. While
 To shift, hold ``scan_en`` high and run ``clk`` at up to 100 MHz (10 ns
 period), within the 2000 ps budgets above. The clock gates take
 ``scan_en`` as their test enable, and gated flip-flops shift too. Capture
-cycles run with ``scan_en`` low and are covered by the functional timing.
-In functional operation ``scan_en`` must be held low.
+cycles run with ``scan_en`` low. Their data paths are covered by the
+functional timing, and the change of ``scan_en`` into and out of each
+capture cycle is timed in scan shift at its 2000 ps budget. In functional
+operation ``scan_en`` must be held low.
+
+Releases 1.1 and 1.2 miss hold on ``scan_en`` by 7.0 ps at FF (1.9 ps at
+TT), at the select pins of 16 flip-flops beside its pin (the specification's
+Scan enable hold section; listed in ``signoff/pending``). On these releases
+``scan_en`` must not change earlier than 10 ps after the clock edge at the
+mean clock arrival, where its budget counts from; setup leaves it more than
+3 ns. The next metal-only change puts two spare buffers ahead of its port
+buffer, after which the 0 ps minimum of the table holds.
 
 The kit's scan flip-flop drives only an inverted output. Every flip-flop
 inverts the bit that it passes on, and a chain of odd length delivers its
@@ -381,7 +397,7 @@ through a buffer, within the same 550 ps budget as the rest of the voxel
 port, and the new paths from ``vx_tready`` stay inside its 550 ps budget.
 
 ======  ======================================================================
-layer   change against release 1.1 (run 17's GDS against run 16's)
+layer   change against release 1.1 (run 18's ECO GDS against its 1.1 GDS)
 ======  ======================================================================
 M1      the M1 enclosures of 98 VIA12 cells added and 75 removed
 V1      98 VIA12 cells added, 75 removed
@@ -403,17 +419,18 @@ instances.
 
 The views of release 1.2 come from the ECO's database (``make eco-views``,
 into ``build/eco/views``). Their Liberty has a clock-to-output arc on
-``vx_tuser[1]``, 389.7 ps at the smallest load at SS in run 17, where
+``vx_tuser[1]``, 389.7 ps at the smallest load at SS in run 18, where
 release 1.1's has none. The LEF abstract equals release 1.1's but for its
 header line.
 
 Open items
 ----------
 
-* Release 1.2 is not released yet. Its ECO signs off on a copy of run 16's
-  database (run 17), but the release run from a clean checkout has not
-  been made.
-* The block is signed off by run 16 (commit d456035), with small
+* Releases 1.1 and 1.2 miss hold on ``scan_en`` in scan shift by 7.0 ps
+  at FF (Scan, above). Release 1.3, with two spare buffers ahead of its
+  port buffer, has no release run yet.
+* The block is signed off by run 16 (commit d456035) and again by run 18,
+  the release run of 1.2, with small
   margins: setup +25.3 ps at SS and hold +8.4 ps at FF, both in functional
   mode.
   The block has not been timed flat inside a top. Time the top with the

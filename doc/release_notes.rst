@@ -1,15 +1,32 @@
 Release notes
 =============
 
-Market-PAG 1.2, in preparation
+Market-PAG 1.3, in preparation
 ------------------------------
+
+Release 1.3 is release 1.2 with hold met on ``scan_en`` in scan shift, by
+one more metal-only change on release 1.1's final database: the spare
+buffers of groups 56 and 45 are connected between the ``scan_en`` pin and
+its released port buffer (``eco/scan_enable.changes``, applied after the
+start flag's list; the specification's Scan enable hold section). It has no
+release run yet. Its preview (run 19, on a copy of run 18's release 1.1
+database) signs off with SIGNOFF PASS and 31 checks passed under the
+constraints that time ``scan_en``: 23 spares used, 49 nets rerouted, no
+cell added, removed, moved or resized, and hold on ``scan_en`` met at
+every corner (``runs/19_scan_enable.rst``).
+
+Market-PAG 1.2
+--------------
 
 Release 1.2 drives ``vx_tuser[1]`` as the first-beat flag of each tile's
 packet (the interface specification's Voxel stream beats), by a metal-only
-ECO on release 1.1's final database. It is built and its sign-off passes on
-a copy of run 16's database (run 17), but the release run, one ``make
-signoff`` in a clean clone that rebuilds release 1.1 and then the ECO, has
-not been made, so 1.2 is not released.
+ECO on release 1.1's final database. Release 1.2 is commit d6d58dd, the
+commit of its release run; run 18's record came in later commits, which
+also change the constraints and the ECO (Market-PAG 1.3 above). Run 18 is
+one ``make signoff`` in a clean clone of commit d6d58dd, untouched while it
+ran: it rebuilt release 1.1, whose final DEF and netlist are byte-equal to
+run 16's, then built the ECO, and both sign-off runs end in SIGNOFF PASS.
+The repository carries no tags.
 
 What changes from 1.1:
 
@@ -25,25 +42,47 @@ What changes from 1.1:
   masks). No cell is added, removed, moved or resized, and V6 and above and
   every base layer are unchanged.
 * ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and the flow scripts of 1.1
-  are unchanged. The RTL, model and testbench change is a patch in ``eco/``
-  that ``make eco-sources`` applies to a copy in ``build/eco/src``.
+  are unchanged at commit d6d58dd. The RTL, model and testbench change is a
+  patch in ``eco/`` that ``make eco-sources`` applies to a copy in
+  ``build/eco/src``.
 
-Run 17's ECO sign-off (``signoff/market_pag_eco.toml``) ends in SIGNOFF
-PASS with 30 checks passed, among them the frozen table against release
+Run 18's ECO sign-off (``signoff/market_pag_eco.toml``) ends in SIGNOFF
+PASS with 31 checks passed, among them the frozen table against release
 1.1's final database (base layers, pins, pin order, outline, ports, and the
 layers V7, M8, V8 and M9), equivalence with the patched RTL resynthesised,
 the patched testbench, whose new phases check the flag after reset, on a
 one-voxel packet, after readback beats, held in the port and skid entries
-and after a reset inside a packet, and six planted faults in the flag's
-logic, each caught by its run. Setup is +25.3 ps at SS and hold +8.9 ps at
-FF in both modes. From ``vx_tready`` to the flag's register setup is
-+210.8 ps at SS and hold +18.6 ps at FF, and from that register to the pin
-+255.1 and +56.4 ps, by the ECO's final stage on its extracted wires. Power
-on the workload is 113.7 mW, as for 1.1. The own checks pass as for 1.1,
-with the skew on the twenty worst setup paths at SS failing at 35.9 ps as
-in run 16. The ECO's views (``make eco-views``) pass their own check, and
-their Liberty gains a clock-to-output arc on ``vx_tuser[1]``, 389.7 ps at
-the smallest load at SS. The details are in ``runs/17_eco_preview.rst``.
+and after a reset inside a packet, six planted faults in the flag's logic,
+each caught by its run, and its record. Setup is +25.3 ps at SS and hold
++8.9 ps at FF in both modes. From ``vx_tready`` to the flag's register
+setup is +210.8 ps at SS and hold +18.6 ps at FF, and from that register
+to the pin +255.1 and +56.4 ps, by the ECO's final stage on its extracted
+wires. Power on the workload is 113.7 mW, as for 1.1. The own checks pass
+as for 1.1, with the skew on the twenty worst setup paths at SS failing at
+35.9 ps as in run 16. The ECO's views (``make eco-views``) pass their own
+check, and their Liberty gains a clock-to-output arc on ``vx_tuser[1]``,
+389.7 ps at the smallest load at SS. The details are in
+``runs/18_release.rst``.
+
+What stays open:
+
+* Hold on ``scan_en`` in scan shift. Run 18's constraints held ``scan_en``
+  at 1 in shift mode, so no path from it was timed. Timed at its budget,
+  as from commit 9a38b73, releases 1.1 and 1.2 miss hold at FF by 7.0 ps
+  (1.9 ps at TT) at 16 select pins beside the pin (``runs/19_scan_enable.rst``).
+  On these releases the tester must not change ``scan_en`` earlier than
+  10 ps after the clock edge at the mean clock arrival (the integration
+  notes' Scan section). Release 1.3 fixes it.
+* The path skew at SS, the ``W = 4`` rate and the SRAM estimates, as for
+  1.1.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` and then ``make eco-views`` in a clean checkout of
+commit d6d58dd, with the tools that the README lists. Run 18 on this
+machine gave release 1.1's layout of run 16 again, and the ECO stages
+printed run 17's figures line for line.
 
 Market-PAG 1.1
 --------------
@@ -151,7 +190,8 @@ What stays open
   The row stays in ``signoff/pending``.
 * At ``W = 4`` the sustained rate is 0.45 to 0.52 points per cycle,
   depending on the order of keys within a tile, under the 0.571 that the
-  requirements give for that width (case C3 of the design review). The release is built at ``W = 8``, where the rate is met.
+  requirements give for that width (case C3 of the design review). The
+  release is built at ``W = 8``, where the rate is met.
 * The SRAMs have typical-only timing views and no layout, so paths through
   them, their power and the IR drop are estimates.
 
@@ -227,7 +267,8 @@ What stays open
   stays in ``signoff/pending``.
 * At ``W = 4`` the sustained rate is 0.45 to 0.52 points per cycle,
   depending on the order of keys within a tile, under the 0.571 that the
-  requirements give for that width (case C3 of the design review). The release is built at ``W = 8``, where the rate is met.
+  requirements give for that width (case C3 of the design review). The
+  release is built at ``W = 8``, where the rate is met.
 * The first ECO round's hold repair judges a new delay cell with its net
   unrouted. In run 13 it left -53.9 ps of setup after its reroute, which
   the second round recovered.

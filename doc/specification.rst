@@ -466,8 +466,12 @@ one that launched it, which keeps hold buffers off most hops. The kit's scan
 flip-flop has only an inverted output, so chains invert. Each chain enters from ``scan_in[i]`` on the west edge and leaves on
 ``scan_out[i]`` on the east edge through an AND gate with ``scan_en`` at each
 end, so that in ``func`` mode both ports are constant and their 2 ns budgets
-never meet the 1 ns functional paths. In ``shift`` mode ``scan_en`` is 1 by
-case analysis and ``clk`` runs at 10 ns; in ``func`` mode ``scan_en`` is 0.
+never meet the 1 ns functional paths. In ``func`` mode ``scan_en`` is 0 by
+case analysis. In ``shift`` mode ``clk`` runs at 10 ns and ``scan_en`` is
+timed as an input at its budget: its paths to the scan multiplexers' selects,
+the clock gates' test enables and the chain-end AND gates are checked for
+setup and hold, which covers its change into and out of each capture cycle,
+and with ``scan_en`` free both inputs of every scan multiplexer are timed.
 No multicycle or false path is used.
 
 Port budgets
@@ -485,13 +489,17 @@ ports                           mode    budget        derivation
 ``scan_en``                     func    case 0        held low in functional operation
 ``scan_in``, ``scan_out``       func    2000 ps       unused in func; timed as in shift so that
                                                       nothing is unconstrained
-every input                     shift   2000 ps       20% of the 10 ns shift period, from the tester
+every input                     shift   2000 ps       20% of the 10 ns shift period, from the tester;
+                                                      ``scan_en`` too, which the tester holds high
+                                                      while shifting and takes low around each
+                                                      capture cycle
 every output                    shift   2000 ps       20% of the 10 ns shift period, to the tester
-``scan_en``                     shift   case 1        held high while shifting
 ==============================  ======  ============  =============================================
 
 Drivers are ``BUFx2_ASAP7_75t_R`` and loads 10 fF on these ports, as on the
-streams.
+streams. Releases 1.1 and 1.2 miss the 0 ps minimum on ``scan_en`` in
+``shift`` mode by 7.0 ps at FF (Scan enable hold), so on them the tester must
+not change ``scan_en`` earlier than 10 ps after the clock edge.
 
 Memories
 --------
@@ -718,6 +726,28 @@ supply straps on M8 and M9 stay as released. The released layout has no
 metal fill, and its rows keep their filler cells since no cell moves, so no
 fill is redone. The ECO's database, netlist and GDS are written to
 ``build/eco`` by ``make eco-build``.
+
+Scan enable hold
+~~~~~~~~~~~~~~~~
+
+In ``shift`` mode ``scan_en`` is timed at its budget (Port budgets), 0 to
+2000 ps after the clock edge at the mean clock arrival. Release 1.1's layout
+misses hold on it by 7.0 ps at FF and 1.9 ps at TT, at 16 endpoints (run
+19): the port buffer, a ``BUFx12`` 2 um from the pin on the west edge,
+drives the select pins of the stream-in skid buffer's flip-flops beside it
+directly, which ``scan_en`` reaches about 25 ps after that edge, while
+their clocks arrive up to about 20 ps after the mean. The
+flow's repair leaves paths from ``scan_en`` to shift mode
+(``flow/scan_timing.tcl``), so no hold buffer was put on them. Release 1.2's
+start flag ECO does not touch this tree and misses alike.
+
+Release 1.3's metal-only change (``eco/scan_enable.changes``, applied after
+the start flag's list) connects two spare buffers between the pin and the
+released port buffer: group 56's, 12 um north-east of the pin, which becomes
+the port buffer, and group 45's, 14 um south-east of the pin. They delay the
+whole tree by about 43 ps at FF. Setup in ``shift`` mode keeps over 3 ns,
+and ``scan_en`` is held at 0 in ``func`` mode, so no functional path
+changes. The scan check follows ``scan_en`` through both buffers.
 
 RTL freeze
 ----------

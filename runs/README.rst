@@ -188,3 +188,23 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 81,464 cells, 13,396 um2, 21 spares used, 41 nets rerouted
      - ``17_eco_preview.rst``
+   * - 18
+     - d6d58dd, clean clone, one ``make signoff``
+     - the release run of 1.2: release 1.1 rebuilt (DEF and netlist equal to run 16's), then the start flag ECO; both sign-off runs SIGNOFF PASS (29 and 31 checks); own clock check fails on path skew at SS (35.9 ps)
+     - +25.3
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 81,464 cells, 13,396 um2, 21 spares used, 41 nets rerouted
+     - ``18_release.rst``
+   * - 19
+     - cbde092, run 18's databases copied; sign-off with ``scan_en`` timed in shift mode, and the ECO with the ``scan_en`` fix
+     - release 1.1's layout misses hold on ``scan_en`` at FF by 7.0 ps (16 endpoints) and at TT by 1.9 ps; preview of release 1.3 (start flag and two spare buffers ahead of the ``scan_en`` port buffer): SIGNOFF PASS, 31 checks; own clock check fails on path skew at SS (35.9 ps)
+     - +25.3
+     - 0.0
+     - +8.9 (1.3 preview); -7.0 in shift mode on 1.1
+     - 0
+     - 0
+     - 81,464 cells, 23 spares used, 49 nets rerouted
+     - ``19_scan_enable.rst``

@@ -1,4 +1,4 @@
-# Market-PAG release 1.2 sign-off configuration: the start flag ECO
+# Market-PAG metal-only ECO sign-off configuration: release 1.1 with the start flag and the scan_en hold fix
 
 include = ["signoff/market_pag.limits.toml", "signoff/market_pag_common.toml"]
 design = "build/eco/design.json"

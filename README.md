@@ -20,29 +20,30 @@ the north and south edges.
 
 ## Status
 
-Release 1.2 is built but not yet released. It drives `vx_tuser[1]`, a
-constant 0 in release 1.1, as a start-of-tile flag on the voxel stream (the
-interface specification's Voxel stream beats), by a metal-only ECO on
-release 1.1's final database: 21 spare cells in six groups are connected by
-the change list `eco/start_flag.changes`, and only their 40 nets are routed
-again, on M2 to M6 (the specification's Start flag ECO section). The RTL,
-model and testbench change is a patch in `eco/`, applied to a copy in the
-build folder, so release 1.1's sources and flow are unchanged. Run 17 built
-the ECO on a copy of run 16's database and signed it off with
-`signoff/market_pag_eco.toml`: SIGNOFF PASS, 30 checks passed, with the
-frozen table, the six planted faults and the goals of no cell added,
-removed, moved or resized among them. The release run, one `make
-signoff` in a clean clone that rebuilds release 1.1 and then the ECO, has
-not been made yet, so the figures of 1.2 below are run 17's preview, made
-with the scripts of commit acb0893 (`runs/17_eco_preview.rst`).
+Release 1.2 is signed off. It drives `vx_tuser[1]`, a constant 0 in
+release 1.1, as a start-of-tile flag on the voxel stream (the interface
+specification's Voxel stream beats), by a metal-only ECO on release 1.1's
+final database: 21 spare cells in six groups are connected by the change
+list `eco/start_flag.changes`, and only their 40 nets are routed again, on
+M2 to M6 (the specification's Start flag ECO section). The RTL, model and
+testbench change is a patch in `eco/`, applied to a copy in the build
+folder, so release 1.1's sources and flow are unchanged. Run 18 is its
+release run: one `make signoff` in a clean clone of commit d6d58dd,
+untouched while it ran, rebuilt release 1.1 (its final DEF and netlist
+byte-equal to run 16's) and then the ECO, and both sign-off runs end in
+SIGNOFF PASS: release 1.1's with 29 checks passed, the ECO's
+(`signoff/market_pag_eco.toml`) with 31, among them the frozen table
+against release 1.1's database, the six planted faults in the flag's logic
+and the goals of no cell added, removed, moved or resized. Release 1.2 is
+commit d6d58dd, the commit of its release run; its record
+(`runs/18_release.rst`, `doc/release_notes.rst`) came later. The
+repository carries no tags.
 
-Run 17 against release 1.1, printed by `scripts/eco_table.py`. The 1.1
-column is a sign-off run with the configuration of commit acb0893 on the
-same copy of run 16's database, whose figures equal run 16's record. The
-new paths' slack is the ECO final stage's own timing, with the same
-derates.
+Run 18's figures, printed by `scripts/eco_table.py` from its two sign-off
+reports, the ECO's final-stage log and its mask change report. The new
+paths' slack is the ECO final stage's own timing, with the same derates.
 
-| Figure | 1.1 (run 16's database) | 1.2 (run 17 preview) |
+| Figure | 1.1, run 18 | 1.2, run 18 |
 |---|---|---|
 | Setup slack, func, SS | +25.3 ps | +25.3 ps |
 | Hold slack, func, FF | +8.4 ps | +8.9 ps |
@@ -69,8 +70,53 @@ The ECO's own checks pass as for 1.1 (scan shift through 16,701
 flip-flops, the four-state reset with `vx_tuser[1]` known after reset, the
 spare cells against the change list with 104 of 110 groups unused), and the
 clock check reads run 16's figures, its path skew at SS failing as listed
-below. The ECO's Liberty views gain a clock-to-output arc on `vx_tuser[1]`,
-and its network report equals run 16's.
+below. The ECO's Liberty views gain a clock-to-output arc on `vx_tuser[1]`
+(389.7 ps at the smallest load at SS).
+
+Run 18 was made with the constraints of commit d6d58dd, which held
+`scan_en` at 1 in shift mode, so no path from it was timed. Since commit
+9a38b73 shift mode times `scan_en` at its 2000 ps budget. Under that
+check release 1.1's layout misses hold at FF by 7.0 ps (1.9 ps at TT) at
+16 select pins of flip-flops beside the `scan_en` pin, which its port
+buffer reaches before their late clocks (`runs/19_scan_enable.rst`);
+release 1.2's layout reads the same, since its ECO does not touch that
+tree. The miss is listed in `signoff/pending`, with the rule that the
+tester must not change `scan_en` earlier than 10 ps after the clock edge
+on these releases (integration notes, Scan). From commit cbde092 on, the
+ECO that `make signoff` builds adds two spare buffers ahead of the
+`scan_en` port buffer (`eco/scan_enable.changes`, the specification's Scan
+enable hold section): that is release 1.3, in preparation.
+Its preview, run 19, built that ECO on a copy of run 18's release 1.1
+database in a clone of commit cbde092 and signed it off with
+`signoff/market_pag_eco.toml`: SIGNOFF PASS, 31 checks passed, with hold
+on `scan_en` met (worst +36.4 ps at FF by a scratch timing on the flow's
+extraction; sign-off's worst hold in shift mode, +8.9 ps, lies on a
+functional path). Its own checks pass but the listed path skew. Against
+run 18's release 1.1, whose sign-off still held `scan_en` at 1:
+
+| Figure | 1.1, run 18 | 1.3 preview, run 19 |
+|---|---|---|
+| Setup slack, func, SS | +25.3 ps | +25.3 ps |
+| Hold slack, func, FF | +8.4 ps | +8.9 ps |
+| Setup slack, shift, SS | +7568.4 ps | +3355.4 ps |
+| Hold slack, shift, FF | +8.4 ps | +8.9 ps |
+| vx_tready to the port flag, setup at SS | - | +210.8 ps |
+| port flag to vx_tuser[1], setup at SS | - | +255.1 ps |
+| vx_tready to the port flag, hold at FF | - | +18.6 ps |
+| port flag to vx_tuser[1], hold at FF | - | +56.4 ps |
+| Cells added | - | 0 |
+| Cells removed | - | 0 |
+| Cells moved | - | 0 |
+| Cells resized | - | 0 |
+| Nets rerouted | - | 49 |
+| Spares used | 0 | 23: 6 ao22 (66, 77, 88, 98, 108, 109), 3 buffer (45, 56, 98), 2 flop (77, 98), 7 inverter (77, 77, 88, 88, 98, 108, 109), 3 nand2 (77, 88, 98), 2 nor2 (77, 88) |
+| Changed GDS layers | - | M2 (+326 -246), M3 (+404 -267), M4 (+86 -43), M5 (+28 -6), M6 (+10 -3), VIA_VIA12 cells on M1 M2 V1 (+111 -86), VIA_VIA23 cells on M2 V2 M3 (+478 -305), VIA_VIA34 cells on M3 V3 M4 (+112 -61), VIA_VIA45 cells on M4 V4 M5 (+26 -7), VIA_VIA56 cells on M5 V5 M6 (+19 -5) |
+| GDS instances (vias) added, removed, moved | - | 746, 464, 0 |
+| Power | 113.7 mW | 113.7 mW |
+| Clock power | 15.3 mW | 15.3 mW |
+| Wire length | 610,109 um | 610,689 um |
+| Placed cells | 81,464 | 81,464 |
+
 
 Release 1.1 is signed off. Run 16 rebuilt every stage with one `make
 signoff` in a clean clone of commit d456035, untouched while it ran, and
@@ -121,7 +167,7 @@ Tree-stage trials on the path skew).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.3 ps at SS (+182.6 ps at TT, +234.6 ps at FF); hold +8.4 ps at FF (+18.3 ps at TT, +30.7 ps at SS); shift mode met at every corner | sign-off slack |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.3 ps at SS (+182.6 ps at TT, +234.6 ps at FF); hold +8.4 ps at FF (+18.3 ps at TT, +30.7 ps at SS), run 16; shift mode with `scan_en` timed: hold -7.0 ps at FF and -1.9 ps at TT on `scan_en` (run 19, listed), met in the 1.3 preview | sign-off slack |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
 | testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass from four starts each, the all-ones start among them | sign-off bench, gatesim |
@@ -169,15 +215,20 @@ spread and the setup and hold margins are met, and the first ECO round
 takes the routed wires off before its repairs, so its hold repair judges
 every net on the same estimate (run 13 had -53.9 ps of setup after that
 round's reroute; in run 16 it reads +23.1 ps of setup and +2.2 ps of hold after it).
-For release 1.2 the start flag ECO is closed on a copy of run 16's
-database (run 17): its patches, change list and layout stage, its sign-off
-configuration with the frozen table, planted faults and goals, its own
-checks, views and network report.
+Release 1.2, the start flag ECO, is closed by run 18: its patches, change
+list and layout stage, its sign-off configuration with the frozen table,
+planted faults and goals, its own checks, views and network report. The
+timing of `scan_en` in shift mode is restored (commit 9a38b73).
 
 Open:
-- Release 1.2 has no release run yet: one `make signoff` in a clean clone
-  of a commit that carries run 17's scripts, untouched while it runs, with
-  both sign-off runs ending in SIGNOFF PASS.
+- Hold on `scan_en` in shift mode: releases 1.1 and 1.2 miss it by 7.0 ps
+  at FF and 1.9 ps at TT (run 19), listed in `signoff/pending`, so release
+  1.1's configuration is expected to end in SIGNOFF OPEN on those two
+  items from this commit on; in run 19 every other check that ran on its
+  layout passed, and DRC, routing, IR drop, gate-level simulation, RTL,
+  mutants and record were not run with these constraints. Release 1.3 adds
+  the spare-buffer fix, and has no release run yet: one `make signoff` in
+  a clean clone, untouched while it runs.
 - Skew on the twenty worst setup paths at SS, by the own clock check:
   35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
   over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
@@ -224,19 +275,20 @@ detailed route and fill, two ECO rounds on the routed wires, final
 extraction, GDS), then runs the project's own checks (`make checks`: scan
 shift, four-state reset, SLVT share, utilization, clock insertion and skew,
 outline aspect, spare cells) beside the whole `signoff run`, whose output
-comes first. It then builds the release 1.2 ECO (`make eco-build`: the
-patched RTL synthesised, the spare cells connected and their nets routed,
-the final database and GDS in `build/eco`) and runs the ECO's own checks
-(`make eco-checks`, the same checks on the ECO's database with its change
-list, the reset check on the patched RTL and the mask change report) beside
+comes first. It then builds the metal-only ECO of release 1.3 (`make
+eco-build`: the patched RTL synthesised, the spare cells of both change
+lists connected and their nets routed, the final database and GDS in
+`build/eco`) and runs the ECO's own checks (`make eco-checks`, the same
+checks on the ECO's database with its change lists, the reset check on the patched RTL and the mask change report) beside
 `signoff run signoff/market_pag_eco.toml`. `signoff/market_pag.toml` judges
 release 1.1's design in `build/flow`; `signoff/market_pag_eco.toml` judges
 the ECO's in `build/eco`, with a frozen table against release 1.1's final
 database and goals of no cell added, removed, moved or resized. Release
-1.1's part took about four and a half hours in run 16 on four to eight
-threads and needs about 20 GB of memory in detailed routing. The ECO's
-build took about 35 minutes in run 17 and runs beside the first sign-off
-run, and its own sign-off run took about 40 minutes. The target fails
+1.1's part took about three and a half hours in run 18 on four to eight
+threads (four and a half in run 16, on an earlier machine) and needs about
+20 GB of memory in detailed routing. The ECO's build took about 35 minutes
+in run 18 and runs beside the first sign-off run, and its own sign-off run
+took about 40 minutes. The whole target took 4 hours in run 18. The target fails
 while any check fails. `make check-fail-demos` shows each own check failing
 on a deliberate bad input, and `make eco-fail-demos` does the same for the
 checks that read the ECO: a change list with one wrong pin, a scan
@@ -268,8 +320,8 @@ the same on the ECO's database, and `scripts/eco_table.py` prints release
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of release 1.1 and of the 1.2 ECO; `market_pag.limits.toml` is locked |
-| `eco/` | release 1.2 ECO: RTL and testbench patches, change list, planted faults, layout scripts |
+| `signoff/` | sign-off configuration of release 1.1 and of its metal-only ECO; `market_pag.limits.toml` is locked |
+| `eco/` | metal-only ECO of releases 1.2 and 1.3: RTL and testbench patches, change lists, planted faults, layout scripts |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
 | `formal/` | formal proofs beside the testbench |
