@@ -79,13 +79,14 @@ Run 18 was made with the constraints of commit d6d58dd, which held
 check release 1.1's layout misses hold at FF by 7.0 ps (1.9 ps at TT) at
 16 select pins of flip-flops beside the `scan_en` pin, which its port
 buffer reaches before their late clocks (`runs/19_scan_enable.rst`);
-release 1.2's layout reads the same, since its ECO does not touch that
-tree. The miss is listed in `signoff/pending`, with the rule that the
+release 1.2's layout reads the same by a scratch timing, since its ECO
+does not touch that tree. The miss is listed in `signoff/pending`, with the rule that the
 tester must not change `scan_en` earlier than 10 ps after the clock edge
 on these releases (integration notes, Scan). From commit cbde092 on, the
 ECO that `make signoff` builds adds two spare buffers ahead of the
 `scan_en` port buffer (`eco/scan_enable.changes`, the specification's Scan
 enable hold section): that is release 1.3, in preparation.
+
 Its preview, run 19, built that ECO on a copy of run 18's release 1.1
 database in a clone of commit cbde092 and signed it off with
 `signoff/market_pag_eco.toml`: SIGNOFF PASS, 31 checks passed, with hold
