@@ -239,9 +239,10 @@ Open:
 
 CI took about an hour before commit f05942b, 44 minutes of it in placement.
 It now places quickly in a folder of its own and runs the function checks
-beside the flow: a clean clone of commit acb0893, with the ECO's design,
+beside the flow: a clean clone of commit fe86f29, with the ECO's design,
 bench and planted faults after release 1.1's function checks, passed
-`.ci/run` in 685 s, within the 20 minutes that the requirements aim at. The release
+`.ci/run` in 518 s with an empty HOME, within the 20 minutes that the
+requirements aim at. The release
 flow's placement is unchanged: a full placement with the new script on run
 15's power grid database came out byte-equal to run 13's placement.
 
