@@ -169,7 +169,8 @@ the spare-cell and scan scripts and the sign-off command's rules for an ECO
 found five faults and one lesser point (L1). The plan's logic for the flag
 held: the first-beat term is NOR(``in_packet``, ``readback_valid``) at the
 slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
-16's final database (record of run 17, the ECO preview).
+16's final database (record of run 17, the ECO preview); run 18 is the
+release run of 1.2 from a clean clone (record of run 18).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,7 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
      - The frozen table names only the layers that must stay, V7, M8, V8
        and M9. Cells and fill are held by ``base_layers``.
      - the ECO's sign-off run, ``frozen``
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
    * - E2
      - The first voxel beat after reset raises ``vx_tuser[1]``, and the
        electrical check fails a switching port whose net meets a cell other
@@ -200,7 +201,7 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
      - The new port flip-flop drives the pin through its group's spare
        buffer.
      - the ECO's sign-off run, ``electrical``
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
    * - E3
      - A first beat waits in the port entry while ``vx_tready`` toggles. An
        inverter, a NAND2 and an AO22 spread 30 to 40 um apart add about
@@ -212,7 +213,7 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
        buffered ``vx_tready`` selects between them in one AO22 in the group
        nearest its input buffer.
      - the ECO's setup and hold on the ``vx_tready`` paths
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
    * - E4
      - The spare-cell check fails an input off the tie net, an output with
        a load and a cleared dont_touch, so it fails every group that the
@@ -223,7 +224,7 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
        reports the groups left by kind.
      - ``make check-spares`` on the ECO's database, and the fail demo
        ``eco_spares`` (one wrong pin in a copy of the change list)
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
    * - E5
      - The scan tracer follows chains only through buffers, inverters, scan
        flip-flops' ``SI`` pins and the ``scan_en`` gates, and stops at the
@@ -234,7 +235,7 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
        used spare flip-flops as chain flip-flops.
      - ``make check-scan-shift`` on the ECO's netlist, and the fail demo
        ``eco_scan_select``
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
    * - L1
      - The port-register spread is 28.5 ps against 30 at the slow corner,
        so a new port flip-flop on a distant leaf could break it.
@@ -242,4 +243,4 @@ slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
      - The port flip-flop is taken from the group whose flip-flop already
        sits on a leaf of four ``vx_tdata`` port registers.
      - ``make check-clock-tree`` on the ECO's database
-     - pass, run 17 (ECO preview)
+     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
