@@ -187,6 +187,25 @@ one exception, 88,842 timed endpoints and hold slack -6.956 ps. That last
 run's slack check failed on the two items above, which ``signoff/pending``
 now lists.
 
+Release 1.1's whole sign-off run
+--------------------------------
+
+With the rows in ``signoff/pending`` and the renewed record, ``signoff run
+signoff/market_pag.toml`` at commit 6cecd04 on the same copy of run 18's
+flow folder (28 minutes, 12 cores) ended in:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1065 s
+   PASS  exceptions   3 of 3 items passed, 1606 s
+   PASS  clocks       10 of 10 items passed, 1607 s
+   PASS  routing      6 of 6 items passed, 1665 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN market_pag (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its slack check failed on the two listed items alone, with the figures
+above.
+
 Not run
 -------
 

@@ -223,11 +223,10 @@ timing of `scan_en` in shift mode is restored (commit 9a38b73).
 
 Open:
 - Hold on `scan_en` in shift mode: releases 1.1 and 1.2 miss it by 7.0 ps
-  at FF and 1.9 ps at TT (run 19), listed in `signoff/pending`, so release
-  1.1's configuration is expected to end in SIGNOFF OPEN on those two
-  items from this commit on; in run 19 every other check that ran on its
-  layout passed, and DRC, routing, IR drop, gate-level simulation, RTL,
-  mutants and record were not run with these constraints. Release 1.3 adds
+  at FF and 1.9 ps at TT (run 19), listed in `signoff/pending`. The whole
+  sign-off run of release 1.1's configuration at commit 6cecd04 on run
+  18's layout ends in SIGNOFF OPEN: 28 checks passed, its record among
+  them, and slack open on those two items. Release 1.3 adds
   the spare-buffer fix, and has no release run yet: one `make signoff` in
   a clean clone, untouched while it runs.
 - Skew on the twenty worst setup paths at SS, by the own clock check:
