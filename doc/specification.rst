@@ -167,20 +167,20 @@ last.
 Units and pipeline
 ------------------
 
-==================  ===============  ==========================================================
-unit                instance         function
-==================  ===============  ==========================================================
-stream in           ``u_stream_in``  skid buffer, beat decode, configuration, read requests, 32-record point queue
-pose table          ``u_pose_table`` ``fakeregfile_64x64``, 16 channels of 4 words
-pose interpolator   ``u_interp``     one pose per 16 cycles from two shared multipliers, two poses in flight
-transform lane      ``u_lane``       nine multipliers, rounding, saturation, key and sort word, one point per cycle
-network             ``u_network``    row sorter ``u_sorter``, merger ``u_merger``, scheduler ``u_sched``, bank ports
-tile banks          ``u_bank[0..7]`` ``fakeregfile_128x64`` each
-reducer             ``u_reducer``    one row in per 8 cycles, one voxel out per cycle
-stream out          ``u_stream_out`` voxel and readback arbitration, two-entry register slice
-pass-through        ``u_passthru``   two flip-flop stages, no reset, no clock gate
-reset               ``u_reset``      reset register and two-stage tree
-==================  ===============  ==========================================================
+==================  ================  ==========================================================
+unit                instance          function
+==================  ================  ==========================================================
+stream in           ``u_stream_in``   skid buffer, beat decode, configuration, read requests, 32-record point queue
+pose table          ``u_pose_table``  ``fakeregfile_64x64``, 16 channels of 4 words
+pose interpolator   ``u_interp``      one pose per 16 cycles from two shared multipliers, two poses in flight
+transform lane      ``u_lane``        nine multipliers, rounding, saturation, key and sort word, one point per cycle
+network             ``u_network``     row sorter ``u_sorter``, merger ``u_merger``, scheduler ``u_sched``, bank ports
+tile banks          ``u_bank[0..7]``  ``fakeregfile_128x64`` each
+reducer             ``u_reducer``     one row in per 8 cycles, one voxel out per cycle
+stream out          ``u_stream_out``  voxel and readback arbitration, two-entry register slice
+pass-through        ``u_passthru``    two flip-flop stages, no reset, no clock gate
+reset               ``u_reset``       reset register and two-stage tree
+==================  ================  ==========================================================
 
 Headers leave the stream-in for the interpolator as they arrive, while the
 points of earlier columns wait in the point queue. The interpolator holds
@@ -317,12 +317,12 @@ Columns shorter than 16 points are paced by the interpolator at one pose per
 16 cycles. An input point beat carries two records, so the stream-in can
 run ahead of the lane until the point queue is full.
 
-======================================  ======================  ===================================
-figure                                  target                  printed by the sustained run as
-======================================  ======================  ===================================
-points accepted per cycle, steady state 1.0 at W = 8            ``FIGURE points_per_cycle``
-pass-through latency                    exactly 2 cycles        ``FIGURE passthrough_latency_cycles``
-======================================  ======================  ===================================
+=======================================  ======================  ===================================
+figure                                   target                  printed by the sustained run as
+=======================================  ======================  ===================================
+points accepted per cycle, steady state  1.0 at W = 8            ``FIGURE points_per_cycle``
+pass-through latency                     exactly 2 cycles        ``FIGURE passthrough_latency_cycles``
+=======================================  ======================  ===================================
 
 Clocks, reset and test
 ----------------------

@@ -1,5 +1,5 @@
 Run 09: denser supply mesh, macro clock buffers and a second ECO round
-=====================================================================
+======================================================================
 
 Run 08 left four sign-off checks open: setup and hold slack, one slew pin,
 clock slew on long leaves, and IR drop at the pose table. Each change of

@@ -1,5 +1,5 @@
 Run 10: pass-through rows, clock gate clones and scan order by clock arrival
-==========================================================================
+============================================================================
 
 Run 09 closed setup, hold and IR drop, but it left about 10,000 hold
 buffers in the layout, two sign-off checks open (one slew pin on the

@@ -1,5 +1,5 @@
 Run 12: port register leaves delayed on routed arrivals, ECO margins, sorted synthesis
-=====================================================================================
+======================================================================================
 
 Run 11 failed two sign-off items, each by under a picosecond: setup at SS
 (-0.9 ps at the enable of a clock gate clone in the point queue) and port
