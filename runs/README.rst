@@ -208,3 +208,13 @@ table. Slack is at the slow corner with estimated parasitics until routing.
      - 0
      - 81,464 cells, 23 spares used, 49 nets rerouted
      - ``19_scan_enable.rst``
+   * - 20
+     - 1625d2f, clean clone, one ``make signoff``
+     - the release run of 1.3: release 1.1 rebuilt (DEF and netlist equal to runs 16 and 18's), then the ECO with both change lists (DEF and netlist equal to run 19's); ECO sign-off SIGNOFF PASS (31 checks), release 1.1's SIGNOFF OPEN on the two listed ``scan_en`` hold rows (28 passed); ``scan_en`` hold on 1.3 +36.4 ps at FF; release 1.2's layout, timing group only: -6.5 ps at FF; own clock check fails on path skew at SS (35.9 ps)
+     - +25.3
+     - 0.0
+     - +8.9 (1.3); -7.0 in shift mode on 1.1
+     - 0
+     - 0
+     - 81,464 cells, 13,396 um2, 23 spares used, 49 nets rerouted
+     - ``20_release.rst``
