@@ -170,7 +170,8 @@ found five faults and one lesser point (L1). The plan's logic for the flag
 held: the first-beat term is NOR(``in_packet``, ``readback_valid``) at the
 slice's source. "ECO preview" is the ECO's sign-off run on a copy of run
 16's final database (record of run 17, the ECO preview); run 18 is the
-release run of 1.2 from a clean clone (record of run 18).
+release run of 1.2 from a clean clone (record of run 18), and run 20 that
+of 1.3, whose ECO adds the ``scan_en`` buffers (record of run 20).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,8 @@ release run of 1.2 from a clean clone (record of run 18).
      - The frozen table names only the layers that must stay, V7, M8, V8
        and M9. Cells and fill are held by ``base_layers``.
      - the ECO's sign-off run, ``frozen``
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)
    * - E2
      - The first voxel beat after reset raises ``vx_tuser[1]``, and the
        electrical check fails a switching port whose net meets a cell other
@@ -201,7 +203,8 @@ release run of 1.2 from a clean clone (record of run 18).
      - The new port flip-flop drives the pin through its group's spare
        buffer.
      - the ECO's sign-off run, ``electrical``
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)
    * - E3
      - A first beat waits in the port entry while ``vx_tready`` toggles. An
        inverter, a NAND2 and an AO22 spread 30 to 40 um apart add about
@@ -213,7 +216,8 @@ release run of 1.2 from a clean clone (record of run 18).
        buffered ``vx_tready`` selects between them in one AO22 in the group
        nearest its input buffer.
      - the ECO's setup and hold on the ``vx_tready`` paths
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)
    * - E4
      - The spare-cell check fails an input off the tie net, an output with
        a load and a cleared dont_touch, so it fails every group that the
@@ -224,7 +228,8 @@ release run of 1.2 from a clean clone (record of run 18).
        reports the groups left by kind.
      - ``make check-spares`` on the ECO's database, and the fail demo
        ``eco_spares`` (one wrong pin in a copy of the change list)
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)
    * - E5
      - The scan tracer follows chains only through buffers, inverters, scan
        flip-flops' ``SI`` pins and the ``scan_en`` gates, and stops at the
@@ -235,7 +240,8 @@ release run of 1.2 from a clean clone (record of run 18).
        used spare flip-flops as chain flip-flops.
      - ``make check-scan-shift`` on the ECO's netlist, and the fail demo
        ``eco_scan_select``
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)
    * - L1
      - The port-register spread is 28.5 ps against 30 at the slow corner,
        so a new port flip-flop on a distant leaf could break it.
@@ -243,4 +249,5 @@ release run of 1.2 from a clean clone (record of run 18).
      - The port flip-flop is taken from the group whose flip-flop already
        sits on a leaf of four ``vx_tdata`` port registers.
      - ``make check-clock-tree`` on the ECO's database
-     - pass, run 17 (ECO preview) and run 18 (release run of 1.2)
+     - pass, run 17 (ECO preview), run 18 (release run of 1.2) and run 20
+       (release run of 1.3)

@@ -263,8 +263,8 @@ Scan
 ----
 
 Every flip-flop is on one of 16 scan chains, 16,699 flip-flops in all in
-release 1.1 and 16,701 in release 1.2, whose start flag ECO adds two spare
-flip-flops to chains 11 and 14.
+release 1.1 and 16,701 in releases 1.2 and 1.3, whose start flag ECO adds
+two spare flip-flops to chains 11 and 14.
 Chain i enters on ``scan_in[i]`` on the west edge and leaves on
 ``scan_out[i]`` on the east edge at the same height. Chain 0 holds the
 southernmost sixteenth of the flip-flops and chain 15 the northernmost. An
@@ -280,13 +280,13 @@ functional timing, and the change of ``scan_en`` into and out of each
 capture cycle is timed in scan shift at its 2000 ps budget. In functional
 operation ``scan_en`` must be held low.
 
-Releases 1.1 and 1.2 miss hold on ``scan_en`` by 7.0 ps at FF (1.9 ps at
-TT), at the select pins of 16 flip-flops beside its pin (the specification's
-Scan enable hold section; listed in ``signoff/pending``). On these releases
-``scan_en`` must not change earlier than 10 ps after the clock edge at the
-mean clock arrival, where its budget counts from; setup leaves it more than
-3 ns. The next metal-only change puts two spare buffers ahead of its port
-buffer, after which the 0 ps minimum of the table holds.
+Releases 1.1 and 1.2 miss hold on ``scan_en`` at the select pins of
+flip-flops beside its pin: release 1.1 by 7.0 ps at FF (1.9 ps at TT),
+release 1.2 by 6.5 ps at FF (3.4 ps at TT) (the specification's Scan enable
+hold section). On these releases ``scan_en`` must not change earlier than
+10 ps after the clock edge at the mean clock arrival, where its budget
+counts from; setup leaves it more than 3 ns. Release 1.3 puts two spare
+buffers ahead of its port buffer and meets the 0 ps minimum of the table.
 
 The kit's scan flip-flop drives only an inverted output. Every flip-flop
 inverts the bit that it passes on, and a chain of odd length delivers its
@@ -297,7 +297,7 @@ chains                                 flip-flops   pattern at the end
 =====================================  ===========  ===================
 0, 3, 6, 9, 12                         1,043        inverted
 1, 2, 4, 5, 7, 8, 10, 11, 13 to 15     1,044        true
-11 and 14, release 1.2                 1,045        inverted
+11 and 14, releases 1.2 and 1.3        1,045        inverted
 =====================================  ===========  ===================
 
 The order within a chain follows placement and clock arrival and changes
@@ -384,54 +384,56 @@ free for your routing, as far as your own grid leaves it. ASAP7 has no
 routing layer above M9. The block was extracted with nothing routed above
 it, and wires of yours over it add coupling that its timing did not see.
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
 Release 1.2 drives ``vx_tuser[1]`` as the first-beat flag of each tile's
 packet, as the Market-PAG interface specification gives it. In release 1.1
-the pin is a constant 0. Pins, outline, supply straps and every base layer
-are those of release 1.1: the change is made by connecting spare cells in
-the metal layers, so only the masks below change. The flag leaves a port
-register clocked from the same leaf as four ``vx_tdata`` port registers,
-through a buffer, within the same 550 ps budget as the rest of the voxel
-port, and the new paths from ``vx_tready`` stay inside its 550 ps budget.
+the pin is a constant 0. Release 1.3 keeps that flag and adds two spare
+buffers ahead of the ``scan_en`` port buffer, so that hold on ``scan_en``
+is met in scan shift (Scan, above). Pins, outline, supply straps and every
+base layer are those of release 1.1: both changes are made by connecting
+spare cells in the metal layers, so only the masks below change. The flag
+leaves a port register clocked from the same leaf as four ``vx_tdata``
+port registers, through a buffer, within the same 550 ps budget as the
+rest of the voxel port, and the new paths from ``vx_tready`` stay inside
+its 550 ps budget.
 
 ======  ======================================================================
-layer   change against release 1.1 (run 18's ECO GDS against its 1.1 GDS)
+layer   change of release 1.3 against release 1.1 (run 20's GDS files)
 ======  ======================================================================
-M1      the M1 enclosures of 98 VIA12 cells added and 75 removed
-V1      98 VIA12 cells added, 75 removed
-M2      285 shapes added, 222 removed, and the enclosures of VIA12 and VIA23
-V2      441 VIA23 cells added, 296 removed
-M3      375 shapes added, 257 removed
-V3      101 VIA34 cells added, 58 removed
-M4      77 shapes added, 40 removed
-V4      22 VIA45 cells added, 6 removed
-M5      22 shapes added, 5 removed
-V5      16 VIA56 cells added, 4 removed
-M6      8 shapes added, 2 removed
+M1      the M1 enclosures of 111 VIA12 cells added and 86 removed
+V1      111 VIA12 cells added, 86 removed
+M2      326 shapes added, 246 removed, and the enclosures of VIA12 and VIA23
+V2      478 VIA23 cells added, 305 removed
+M3      404 shapes added, 267 removed
+V3      112 VIA34 cells added, 61 removed
+M4      86 shapes added, 43 removed
+V4      26 VIA45 cells added, 7 removed
+M5      28 shapes added, 6 removed
+V5      19 VIA56 cells added, 5 removed
+M6      10 shapes added, 3 removed
 ======  ======================================================================
 
 V6, M7, V7, M8, V8, M9 and every base layer are unchanged. The table comes
 from ``make mask-changes`` (``scripts/mask_changes.py``), which compares
 the two GDS files shape by shape on each layer and the via cells as
-instances.
+instances. Release 1.2's masks (run 18) differ from release 1.1's on the
+same layers, with fewer shapes.
 
-The views of release 1.2 come from the ECO's database (``make eco-views``,
-into ``build/eco/views``). Their Liberty has a clock-to-output arc on
-``vx_tuser[1]``, 389.7 ps at the smallest load at SS in run 18, where
-release 1.1's has none. The LEF abstract equals release 1.1's but for its
-header line.
+The views of releases 1.2 and 1.3 come from the ECO's database (``make
+eco-views``, into ``build/eco/views``). Their Liberty has a
+clock-to-output arc on ``vx_tuser[1]``, 389.7 ps at the smallest load at SS
+in run 20, where release 1.1's has none. The LEF abstract equals release
+1.1's but for its header line.
 
 Open items
 ----------
 
-* Releases 1.1 and 1.2 miss hold on ``scan_en`` in scan shift by 7.0 ps
-  at FF (Scan, above). Release 1.3, with two spare buffers ahead of its
-  port buffer, has no release run yet.
-* The block is signed off by run 16 (commit d456035) and again by run 18,
-  the release run of 1.2, with small
-  margins: setup +25.3 ps at SS and hold +8.4 ps at FF, both in functional
+* Releases 1.1 and 1.2 miss hold on ``scan_en`` in scan shift, by up to
+  7.0 ps at FF (Scan, above). Release 1.3 meets it.
+* Release 1.3 is signed off by run 20, its release run, with small
+  margins: setup +25.3 ps at SS and hold +8.9 ps at FF, both in functional
   mode.
   The block has not been timed flat inside a top. Time the top with the
   block's netlist and SPEF as well as with its Liberty views, since margins

@@ -1,19 +1,68 @@
 Release notes
 =============
 
-Market-PAG 1.3, in preparation
-------------------------------
+Market-PAG 1.3
+--------------
 
 Release 1.3 is release 1.2 with hold met on ``scan_en`` in scan shift, by
 one more metal-only change on release 1.1's final database: the spare
 buffers of groups 56 and 45 are connected between the ``scan_en`` pin and
 its released port buffer (``eco/scan_enable.changes``, applied after the
-start flag's list; the specification's Scan enable hold section). It has no
-release run yet. Its preview (run 19, on a copy of run 18's release 1.1
-database) signs off with SIGNOFF PASS and 31 checks passed under the
-constraints that time ``scan_en``: 23 spares used, 49 nets rerouted, no
-cell added, removed, moved or resized, and hold on ``scan_en`` met at
-every corner (``runs/19_scan_enable.rst``).
+start flag's list; the specification's Scan enable hold section). Release
+1.3 is commit 1625d2f, the commit of its release run; run 20's record came
+in later commits. Run 20 is one ``make signoff`` in a clean clone of
+commit 1625d2f, untouched while it ran: it rebuilt release 1.1, whose
+final DEF and netlist are byte-equal to run 18's, then built the ECO. The
+repository carries no tags.
+
+What changes from 1.2:
+
+* Shift mode times ``scan_en`` at its budget, 0 to 2000 ps with a
+  ``BUFx2`` driver (the specification's Port budgets). Releases 1.1 and
+  1.2 were signed off with ``scan_en`` held at 1 in shift mode, so no path
+  from it was timed.
+* Two more spare buffers (groups 56 and 45) are used, 23 spares in all,
+  and 49 nets are routed again on M2 to M6 against release 1.1 (the
+  integration notes' Releases 1.2 and 1.3 section gives the changed
+  masks). No cell is added, removed, moved or resized, and V6 and above
+  and every base layer are unchanged.
+* The RTL, model, testbench and start flag patches are those of 1.2.
+
+Run 20's ECO sign-off (``signoff/market_pag_eco.toml``) ends in SIGNOFF
+PASS with 31 checks passed, among them the frozen table against release
+1.1's final database, the six planted faults in the start flag's logic,
+the goals of no cell added, removed, moved or resized, and its record.
+Setup is +25.3 ps at SS in functional mode and +3,355.4 ps in shift mode, on
+a ``scan_en`` path; hold is +8.9 ps at FF in both modes, and +36.4 ps on
+``scan_en`` at FF. The start flag's paths read as in 1.2, and power on the workload is
+113.7 mW. The own checks pass as for 1.2, the scan tracer following
+``scan_en`` through both new buffers, with the skew on the twenty worst
+setup paths at SS failing at 35.9 ps as in run 16. The views (``make
+eco-views``, run on a copy of run 20's build folder) pass their own check.
+Their LEF equals 1.2's (run 18), their netlist differs by the two buffers'
+connections, and no entry of their Liberty tables moves by more than
+1.2 ps from 1.2's; the shift-mode constraints no longer hold
+``scan_en``. The details are in ``runs/20_release.rst``.
+
+Release 1.1's configuration (``signoff/market_pag.toml``) on run 20's
+rebuilt layout ends in SIGNOFF OPEN: 28 checks passed, and slack open on
+hold in shift mode, 7.0 ps at FF and 1.9 ps at TT on ``scan_en``, the two
+rows of ``signoff/pending``. Release 1.2's layout (run 18's ECO database)
+misses the same hold by 6.5 ps at FF and 3.4 ps at TT by sign-off's timing
+checks at commit 1625d2f. On releases 1.1 and 1.2 the tester must not
+change ``scan_en`` earlier than 10 ps after the clock edge at the mean
+clock arrival (the integration notes' Scan section).
+
+What stays open: the path skew at SS, the ``W = 4`` rate and the SRAM
+estimates, as for 1.1.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` and then ``make eco-views`` in a clean checkout of
+commit 1625d2f, with the tools that the README lists. Run 20 on this
+machine gave release 1.1's layout of runs 16 and 18 again, and the ECO's
+final DEF and netlist of run 19, the preview, byte for byte.
 
 Market-PAG 1.2
 --------------
@@ -68,11 +117,11 @@ What stays open:
 
 * Hold on ``scan_en`` in scan shift. Run 18's constraints held ``scan_en``
   at 1 in shift mode, so no path from it was timed. Timed at its budget,
-  as from commit 9a38b73, releases 1.1 and 1.2 miss hold at FF by 7.0 ps
-  (1.9 ps at TT) at 16 select pins beside the pin (``runs/19_scan_enable.rst``).
-  On these releases the tester must not change ``scan_en`` earlier than
-  10 ps after the clock edge at the mean clock arrival (the integration
-  notes' Scan section). Release 1.3 fixes it.
+  release 1.2's layout misses hold by 6.5 ps at FF (3.4 ps at TT) at
+  select pins beside the pin (Market-PAG 1.3 above). On this release the
+  tester must not change ``scan_en`` earlier than 10 ps after the clock
+  edge at the mean clock arrival (the integration notes' Scan section).
+  Release 1.3 fixes it.
 * The path skew at SS, the ``W = 4`` rate and the SRAM estimates, as for
   1.1.
 

@@ -498,8 +498,9 @@ every output                    shift   2000 ps       20% of the 10 ns shift per
 
 Drivers are ``BUFx2_ASAP7_75t_R`` and loads 10 fF on these ports, as on the
 streams. Releases 1.1 and 1.2 miss the 0 ps minimum on ``scan_en`` in
-``shift`` mode by 7.0 ps at FF (Scan enable hold), so on them the tester must
-not change ``scan_en`` earlier than 10 ps after the clock edge.
+``shift`` mode by up to 7.0 ps at FF (Scan enable hold), so on them the
+tester must not change ``scan_en`` earlier than 10 ps after the clock edge.
+Release 1.3 meets it.
 
 Memories
 --------
@@ -739,7 +740,8 @@ directly, which ``scan_en`` reaches about 25 ps after that edge, while
 their clocks arrive up to about 20 ps after the mean. The
 flow's repair leaves paths from ``scan_en`` to shift mode
 (``flow/scan_timing.tcl``), so no hold buffer was put on them. Release 1.2's
-start flag ECO does not touch this tree and misses alike.
+start flag ECO does not touch this tree, and its layout misses by 6.5 ps at
+FF and 3.4 ps at TT, at 15 endpoints (record of run 20).
 
 Release 1.3's metal-only change (``eco/scan_enable.changes``, applied after
 the start flag's list) connects two spare buffers between the pin and the
@@ -747,7 +749,9 @@ released port buffer: group 56's, 12 um north-east of the pin, which becomes
 the port buffer, and group 45's, 14 um south-east of the pin. They delay the
 whole tree by about 43 ps at FF. Setup in ``shift`` mode keeps over 3 ns,
 and ``scan_en`` is held at 0 in ``func`` mode, so no functional path
-changes. The scan check follows ``scan_en`` through both buffers.
+changes. The scan check follows ``scan_en`` through both buffers. In run
+20, release 1.3's release run, hold on ``scan_en`` is +36.4 ps at FF, and
+hold in ``shift`` mode is met at every corner.
 
 RTL freeze
 ----------

@@ -20,87 +20,52 @@ the north and south edges.
 
 ## Status
 
-Release 1.2 is signed off. It drives `vx_tuser[1]`, a constant 0 in
-release 1.1, as a start-of-tile flag on the voxel stream (the interface
-specification's Voxel stream beats), by a metal-only ECO on release 1.1's
-final database: 21 spare cells in six groups are connected by the change
-list `eco/start_flag.changes`, and only their 40 nets are routed again, on
-M2 to M6 (the specification's Start flag ECO section). The RTL, model and
-testbench change is a patch in `eco/`, applied to a copy in the build
-folder, so release 1.1's sources and flow are unchanged. Run 18 is its
-release run: one `make signoff` in a clean clone of commit d6d58dd,
-untouched while it ran, rebuilt release 1.1 (its final DEF and netlist
-byte-equal to run 16's) and then the ECO, and both sign-off runs end in
-SIGNOFF PASS: release 1.1's with 29 checks passed, the ECO's
-(`signoff/market_pag_eco.toml`) with 31, among them the frozen table
+Release 1.3 is signed off. It is release 1.1's layout with two metal-only
+changes on its final database, each a change list in `eco/` that connects
+spare cells and routes only their nets again:
+
+- the start flag of release 1.2 (`eco/start_flag.changes`, the
+  specification's Start flag ECO section): `vx_tuser[1]`, a constant 0 in
+  release 1.1, flags the first beat of each tile's packet (the interface
+  specification's Voxel stream beats);
+- hold on `scan_en` in scan shift (`eco/scan_enable.changes`, the
+  specification's Scan enable hold section): the spare buffers of groups
+  56 and 45 are connected between the `scan_en` pin and its port buffer.
+
+The RTL, model and testbench change of the start flag is a patch in `eco/`,
+applied to a copy in the build folder, so release 1.1's sources and flow
+are unchanged. Run 20 is the release run of 1.3: one `make signoff` in a
+clean clone of commit 1625d2f, untouched while it ran. It rebuilt release
+1.1, whose final DEF and netlist are byte-equal to runs 16 and 18's,
+then built the ECO, and `signoff run signoff/market_pag_eco.toml` ends in
+SIGNOFF PASS with 31 checks passed, among them the frozen table
 against release 1.1's database, the six planted faults in the flag's logic
-and the goals of no cell added, removed, moved or resized. Release 1.2 is
-commit d6d58dd, the commit of its release run; its record
-(`runs/18_release.rst`, `doc/release_notes.rst`) came later. The
+and the goals of no cell added, removed, moved or resized. Release 1.3 is
+commit 1625d2f, the commit of its release run; its record
+(`runs/20_release.rst`, `doc/release_notes.rst`) came later. The
 repository carries no tags.
 
-Run 18's figures, printed by `scripts/eco_table.py` from its two sign-off
+Shift mode times `scan_en` at its budget of 0 to 2000 ps (the
+specification's Port budgets). Releases 1.1 and 1.2 were signed off under
+constraints that held it at 1 in shift mode, and they miss hold on it:
+release 1.1 by 7.0 ps at FF and 1.9 ps at TT, release 1.2 by 6.5 ps at FF
+and 3.4 ps at TT, at select pins of flip-flops beside the `scan_en` pin.
+So release 1.1's configuration (`signoff/market_pag.toml`) on run 20's
+layout ends in SIGNOFF OPEN: 28 checks passed, and slack open on the two
+rows of `signoff/pending`. On releases 1.1 and 1.2 the tester must not
+change `scan_en` earlier than 10 ps after the clock edge (integration
+notes, Scan).
+
+Run 20's figures, printed by `scripts/eco_table.py` from its two sign-off
 reports, the ECO's final-stage log and its mask change report. The new
 paths' slack is the ECO final stage's own timing, with the same derates.
 
-| Figure | 1.1, run 18 | 1.2, run 18 |
+| Figure | 1.1, run 20 | 1.3, run 20 |
 |---|---|---|
 | Setup slack, func, SS | +25.3 ps | +25.3 ps |
 | Hold slack, func, FF | +8.4 ps | +8.9 ps |
-| Setup slack, shift, SS | +7568.4 ps | +7569.0 ps |
-| Hold slack, shift, FF | +8.4 ps | +8.9 ps |
-| vx_tready to the port flag, setup at SS | - | +210.8 ps |
-| port flag to vx_tuser[1], setup at SS | - | +255.1 ps |
-| vx_tready to the port flag, hold at FF | - | +18.6 ps |
-| port flag to vx_tuser[1], hold at FF | - | +56.4 ps |
-| Cells added | - | 0 |
-| Cells removed | - | 0 |
-| Cells moved | - | 0 |
-| Cells resized | - | 0 |
-| Nets rerouted | - | 41 |
-| Spares used | 0 | 21: 6 ao22 (66, 77, 88, 98, 108, 109), 1 buffer (98), 2 flop (77, 98), 7 inverter (77, 77, 88, 88, 98, 108, 109), 3 nand2 (77, 88, 98), 2 nor2 (77, 88) |
-| Changed GDS layers | - | M2 (+285 -222), M3 (+375 -257), M4 (+77 -40), M5 (+22 -5), M6 (+8 -2), VIA_VIA12 cells on M1 M2 V1 (+98 -75), VIA_VIA23 cells on M2 V2 M3 (+441 -296), VIA_VIA34 cells on M3 V3 M4 (+101 -58), VIA_VIA45 cells on M4 V4 M5 (+22 -6), VIA_VIA56 cells on M5 V5 M6 (+16 -4) |
-| GDS instances (vias) added, removed, moved | - | 678, 439, 0 |
-| Power | 113.7 mW | 113.7 mW |
-| Clock power | 15.3 mW | 15.3 mW |
-| Wire length | 610,109 um | 610,642 um |
-| Placed cells | 81,464 | 81,464 |
-
-The ECO's own checks pass as for 1.1 (scan shift through 16,701
-flip-flops, the four-state reset with `vx_tuser[1]` known after reset, the
-spare cells against the change list with 104 of 110 groups unused), and the
-clock check reads run 16's figures, its path skew at SS failing as listed
-below. The ECO's Liberty views gain a clock-to-output arc on `vx_tuser[1]`
-(389.7 ps at the smallest load at SS).
-
-Run 18 was made with the constraints of commit d6d58dd, which held
-`scan_en` at 1 in shift mode, so no path from it was timed. Since commit
-9a38b73 shift mode times `scan_en` at its 2000 ps budget. Under that
-check release 1.1's layout misses hold at FF by 7.0 ps (1.9 ps at TT) at
-16 select pins of flip-flops beside the `scan_en` pin, which its port
-buffer reaches before their late clocks (`runs/19_scan_enable.rst`);
-release 1.2's layout reads the same by a scratch timing, since its ECO
-does not touch that tree. The miss is listed in `signoff/pending`, with the rule that the
-tester must not change `scan_en` earlier than 10 ps after the clock edge
-on these releases (integration notes, Scan). From commit cbde092 on, the
-ECO that `make signoff` builds adds two spare buffers ahead of the
-`scan_en` port buffer (`eco/scan_enable.changes`, the specification's Scan
-enable hold section): that is release 1.3, in preparation.
-
-Its preview, run 19, built that ECO on a copy of run 18's release 1.1
-database in a clone of commit cbde092 and signed it off with
-`signoff/market_pag_eco.toml`: SIGNOFF PASS, 31 checks passed, with hold
-on `scan_en` met (worst +36.4 ps at FF by a scratch timing on the flow's
-extraction; sign-off's worst hold in shift mode, +8.9 ps, lies on a
-functional path). Its own checks pass but the listed path skew. Against
-run 18's release 1.1, whose sign-off still held `scan_en` at 1:
-
-| Figure | 1.1, run 18 | 1.3 preview, run 19 |
-|---|---|---|
-| Setup slack, func, SS | +25.3 ps | +25.3 ps |
-| Hold slack, func, FF | +8.4 ps | +8.9 ps |
-| Setup slack, shift, SS | +7568.4 ps | +3355.4 ps |
-| Hold slack, shift, FF | +8.4 ps | +8.9 ps |
+| Setup slack, shift, SS | +3455.5 ps | +3355.4 ps |
+| Hold slack, shift, FF | -7.0 ps | +8.9 ps |
 | vx_tready to the port flag, setup at SS | - | +210.8 ps |
 | port flag to vx_tuser[1], setup at SS | - | +255.1 ps |
 | vx_tready to the port flag, hold at FF | - | +18.6 ps |
@@ -118,8 +83,19 @@ run 18's release 1.1, whose sign-off still held `scan_en` at 1:
 | Wire length | 610,109 um | 610,689 um |
 | Placed cells | 81,464 | 81,464 |
 
+The ECO's own checks pass as for 1.1: scan shift through 16,701
+flip-flops, following `scan_en` through both new buffers; the four-state
+reset check with `vx_tuser[1]` known after reset; the spare check against
+both change lists, with 23 spares used and 102 of 110 groups wholly
+unused. The clock check reads run 16's figures, its path skew at SS
+failing as listed below. On paths from `scan_en` in shift mode, release
+1.3's worst hold is +36.4 ps at FF and its worst setup +3,355.4 ps at SS
+(`runs/20_release.rst`, which gives every corner for releases 1.1, 1.2
+and 1.3). The ECO's Liberty views have a clock-to-output arc on
+`vx_tuser[1]` (389.7 ps at the smallest load at SS).
 
-Release 1.1 is signed off. Run 16 rebuilt every stage with one `make
+Release 1.1 was signed off by run 16, under constraints that held
+`scan_en` at 1 in shift mode. Run 16 rebuilt every stage with one `make
 signoff` in a clean clone of commit d456035, untouched while it ran, and
 its whole `signoff run` ends in SIGNOFF PASS with 29 checks passed
 (frozen, antenna, rebuilt, levels and faults have nothing to judge).
@@ -168,7 +144,7 @@ Tree-stage trials on the path skew).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.3 ps at SS (+182.6 ps at TT, +234.6 ps at FF); hold +8.4 ps at FF (+18.3 ps at TT, +30.7 ps at SS), run 16; shift mode with `scan_en` timed: hold -7.0 ps at FF and -1.9 ps at TT on `scan_en` (run 19, listed), met in the 1.3 preview | sign-off slack |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup +25.3 ps at SS (+182.6 ps at TT, +234.6 ps at FF); hold +8.4 ps at FF (+18.3 ps at TT, +30.7 ps at SS), run 16; with `scan_en` timed in shift mode, release 1.3 meets hold (+8.9 ps at FF; +36.4 ps on `scan_en`) and releases 1.1 and 1.2 miss it on `scan_en` (-7.0 and -6.5 ps at FF, listed), run 20 | sign-off slack |
 | sustained rate at W = 8 | 1.0 point per cycle | 1.0000 | `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | `+test=workload` |
 | testbench | every run passes | 15 of 15 bench items; gate-level runs on the synthesized and the final netlist pass from four starts each, the all-ones start among them | sign-off bench, gatesim |
@@ -216,19 +192,19 @@ spread and the setup and hold margins are met, and the first ECO round
 takes the routed wires off before its repairs, so its hold repair judges
 every net on the same estimate (run 13 had -53.9 ps of setup after that
 round's reroute; in run 16 it reads +23.1 ps of setup and +2.2 ps of hold after it).
-Release 1.2, the start flag ECO, is closed by run 18: its patches, change
-list and layout stage, its sign-off configuration with the frozen table,
-planted faults and goals, its own checks, views and network report. The
-timing of `scan_en` in shift mode is restored (commit 9a38b73).
+The metal-only ECO of release 1.3 is closed by run 20: the start flag's
+patches, both change lists and the layout stage, the ECO's sign-off
+configuration with the frozen table, planted faults and goals, its own
+checks, views and network report. Shift mode times `scan_en` at its
+budget, and release 1.3 meets it.
 
 Open:
-- Hold on `scan_en` in shift mode: releases 1.1 and 1.2 miss it by 7.0 ps
-  at FF and 1.9 ps at TT (run 19), listed in `signoff/pending`. The whole
-  sign-off run of release 1.1's configuration at commit 6cecd04 on run
-  18's layout ends in SIGNOFF OPEN: 28 checks passed, its record among
-  them, and slack open on those two items. Release 1.3 adds
-  the spare-buffer fix, and has no release run yet: one `make signoff` in
-  a clean clone, untouched while it runs.
+- Hold on `scan_en` in shift mode on the layouts of releases 1.1 and 1.2,
+  whose masks are fixed: 7.0 ps at FF and 1.9 ps at TT on release 1.1,
+  6.5 ps at FF and 3.4 ps at TT on release 1.2 (record of run 20). Release 1.1's
+  configuration lists it in `signoff/pending` and ends in SIGNOFF OPEN;
+  the tester's rule for these releases is in the integration notes' Scan
+  section. Release 1.3 meets it.
 - Skew on the twenty worst setup paths at SS, by the own clock check:
   35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
   over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
@@ -238,9 +214,9 @@ Open:
 
 CI took about an hour before commit f05942b, 44 minutes of it in placement.
 It now places quickly in a folder of its own and runs the function checks
-beside the flow: a clean clone of commit fe86f29, with the ECO's design,
+beside the flow: a clean clone of commit e6d767d, with the ECO's design,
 bench and planted faults after release 1.1's function checks, passed
-`.ci/run` in 518 s with an empty HOME, within the 20 minutes that the
+`.ci/run` in 440 s with an empty HOME, within the 20 minutes that the
 requirements aim at. The release
 flow's placement is unchanged: a full placement with the new script on run
 15's power grid database came out byte-equal to run 13's placement.
@@ -285,11 +261,12 @@ checks on the ECO's database with its change lists, the reset check on the patch
 release 1.1's design in `build/flow`; `signoff/market_pag_eco.toml` judges
 the ECO's in `build/eco`, with a frozen table against release 1.1's final
 database and goals of no cell added, removed, moved or resized. Release
-1.1's part took about three and a half hours in run 18 on four to eight
-threads (four and a half in run 16, on an earlier machine) and needs about
-20 GB of memory in detailed routing. The ECO's build took about 35 minutes
-in run 18 and runs beside the first sign-off run, and its own sign-off run
-took about 40 minutes. The whole target took 4 hours in run 18. The target fails
+1.1's part took about three and a half hours in run 20 on four to eight
+threads (2 hours 54 minutes to GDS, 32 minutes of sign-off) and needs
+about 20 GB of memory in detailed routing. The ECO's build took about 30
+minutes in run 20 and runs beside the first sign-off run, and its own
+sign-off run took 29 minutes. The whole target took 3 hours 55 minutes in
+run 20. The target fails
 while any check fails. `make check-fail-demos` shows each own check failing
 on a deliberate bad input, and `make eco-fail-demos` does the same for the
 checks that read the ECO: a change list with one wrong pin, a scan
@@ -305,8 +282,8 @@ and SDC) into the build folder, `make check-views` compares them, `make
 network-excerpt NETWORK_RUN="run N (commit C)"` writes
 `doc/network_paths_excerpt.txt` from the report, and `make picture` draws
 `doc/layout_units.png`. `make eco-views` and `make eco-network-report` do
-the same on the ECO's database, and `scripts/eco_table.py` prints release
-1.2's figures against release 1.1's.
+the same on the ECO's database, and `scripts/eco_table.py` prints the
+ECO's figures against release 1.1's.
 
 ## Layout of the repository
 
