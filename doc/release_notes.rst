@@ -32,10 +32,10 @@ Run 20's ECO sign-off (``signoff/market_pag_eco.toml``) ends in SIGNOFF
 PASS with 31 checks passed, among them the frozen table against release
 1.1's final database, the six planted faults in the start flag's logic,
 the goals of no cell added, removed, moved or resized, and its record.
-Setup is +25.3 ps at SS in functional mode and +3,355.4 ps in shift mode, on
-a ``scan_en`` path; hold is +8.9 ps at FF in both modes, and +36.4 ps on
-``scan_en`` at FF. The start flag's paths read as in 1.2, and power on the workload is
-113.7 mW. The own checks pass as for 1.2, the scan tracer following
+Setup is +25.3 ps at SS in functional mode and +3,355.4 ps in shift
+mode, on a ``scan_en`` path; hold is +8.9 ps at FF in both modes, and
++36.4 ps on ``scan_en`` at FF. The start flag's paths read as in 1.2, and
+power on the workload is 113.7 mW. The own checks pass as for 1.2, the scan tracer following
 ``scan_en`` through both new buffers, with the skew on the twenty worst
 setup paths at SS failing at 35.9 ps as in run 16. The views (``make
 eco-views``, run on a copy of run 20's build folder) pass their own check.

@@ -200,11 +200,9 @@ budget, and release 1.3 meets it.
 
 Open:
 - Hold on `scan_en` in shift mode on the layouts of releases 1.1 and 1.2,
-  whose masks are fixed: 7.0 ps at FF and 1.9 ps at TT on release 1.1,
-  6.5 ps at FF and 3.4 ps at TT on release 1.2 (record of run 20). Release 1.1's
-  configuration lists it in `signoff/pending` and ends in SIGNOFF OPEN;
-  the tester's rule for these releases is in the integration notes' Scan
-  section. Release 1.3 meets it.
+  whose masks are fixed (figures and the tester's rule under Status above).
+  Release 1.1's configuration lists it in `signoff/pending` and ends in
+  SIGNOFF OPEN. Release 1.3 meets it.
 - Skew on the twenty worst setup paths at SS, by the own clock check:
   35.9 ps in run 16 against 25 (74.9 ps in run 13), 15 of the 20 paths
   over. It is listed in `signoff/pending`. At FF it reads 23.1 ps.
